@@ -88,7 +88,31 @@ proc with_followers {insts} {
   return $ordered
 }
 
-set chains [list [with_followers [u_order $fe_list]]]
+# A chain ends on a flop with a reset, so that scan_out is known after reset. The
+# last such flop that is not part of a synchronizer pair moves to the end.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || $pin eq ""} { return 0 }
+  set net [$pin getNet]
+  if {$net eq "NULL" || $net eq ""} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+proc end_on_reset {insts} {
+  for {set i [expr {[llength $insts] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $insts $i]
+    set name [$inst getName]
+    if {[dict exists $::follower $name] || [dict exists $::followed $name]} continue
+    if {![has_reset $inst]} continue
+    return [concat [lreplace $insts $i $i] [list $inst]]
+  }
+  error "no flop with a reset to end the chain on"
+}
+
+set chains [list [end_on_reset [with_followers [u_order $fe_list]]]]
 
 # The clk_eq flops are cut into seven bands of equal count from west to east.
 set eq_by_x [lmap item [lsort -real -index 0 [lmap inst $eq_list {list [lindex [location $inst] 0] $inst}]] {lindex $item 1}]
@@ -97,7 +121,7 @@ set total [llength $eq_by_x]
 for {set band 0} {$band < $band_count} {incr band} {
   set first [expr {$band * $total / $band_count}]
   set last [expr {($band + 1) * $total / $band_count - 1}]
-  lappend chains [with_followers [u_order [lrange $eq_by_x $first $last]]]
+  lappend chains [end_on_reset [with_followers [u_order [lrange $eq_by_x $first $last]]]]
 }
 
 # STITCHING
@@ -162,6 +186,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   if {[string match *sync.stage1* [lindex $names end]]} {
     error "chain $chain ends on a synchronizer first stage"
+  }
+  if {![has_reset [lindex $flops end]]} {
+    error "chain $chain ends on a flop without reset"
   }
   incr stitched [llength $flops]
 }

@@ -122,6 +122,12 @@ module ikaite_eq #(
 
   wire             window_flush_n;
   wire             pair_ready;
+
+  // The engine's flush register clears the regressor and the reference. In
+  // test mode the clear comes from the reset pin instead, as in reset_sync, so
+  // that shifting the chains through the flush register clears nothing.
+  wire             window_clear_n = test_mode ? eq_rst_n_s : window_flush_n;
+
   wire [9:0]       pair_index;
   wire             pair_sosf;
   wire             shift;
@@ -133,7 +139,7 @@ module ikaite_eq #(
   regressor window (
     .clk          (clk_eq_root),
     .rst_n        (eq_rst_n_s),
-    .flush_n      (window_flush_n),
+    .flush_n      (window_clear_n),
     .scan_en      (scan_en),
     .in_valid     (fifo_valid),
     .in_data      (fifo_data),
@@ -166,7 +172,7 @@ module ikaite_eq #(
   ref_gen reference (
     .clk            (clk_eq_root),
     .rst_n          (eq_rst_n_s),
-    .flush_n        (window_flush_n),
+    .flush_n        (window_clear_n),
     .scan_en        (scan_en),
     .advance        (shift),
     .sosf           (pair_sosf),
