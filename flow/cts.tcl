@@ -40,7 +40,7 @@ proc buffer_wire {port sink} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set name [string map {. _} "[[$sink getInst] getName]_[[$sink getMTerm] getName]_wire_$stage"]
     set buffer [odb::dbInst_create $block $::buffer_master $name]
-    set next [odb::dbNet_create $block $name]
+    set next [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $next
     set x [expr {round($from_x + ($to_x - $from_x) * double($stage) / $stages)}]
@@ -206,7 +206,7 @@ foreach net $clock_nets {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set name "clksplit_${split}_$group"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach member $members {
