@@ -249,12 +249,16 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed wire is read path by path, with the layer that each path starts on
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_wires
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+          incr high_wires
+        }
       }
     }
   }
