@@ -23,7 +23,7 @@ SETUP = flow/setup.tcl
 
 .PHONY: all synth floorplan scan pdn global-place place timing-place ci ci-flow early \
   check-floorplan check-floorplan-bad lanes picture reset-xcheck reset-xcheck-bad scan-shift clean FORCE \
-  stitch cts repair global-route route final gds timing-tree
+  stitch cts repair global-route route eco final gds timing-tree signoff own-checks
 all: timing-place check-floorplan
 
 # CONTENT HASHES
@@ -50,7 +50,9 @@ $(eval $(call hash_rule,repair,$(SETUP) flow/repair.tcl $(SDC) $(STAGES)/6_cts.o
 $(eval $(call hash_rule,repair_shift,$(SETUP) flow/repair_shift.tcl $(SDC) $(STAGES)/7_1_repair.odb))
 $(eval $(call hash_rule,global_route,$(SETUP) flow/global_route.tcl $(SDC) $(STAGES)/7_repair.odb))
 $(eval $(call hash_rule,route,$(SETUP) flow/route.tcl $(STAGES)/8_1_global_route.odb))
-$(eval $(call hash_rule,finish,$(SETUP) flow/finish.tcl $(SDC) $(STAGES)/8_route.odb))
+$(eval $(call hash_rule,eco_func,$(SETUP) flow/eco.tcl $(SDC) $(STAGES)/8_route.odb))
+$(eval $(call hash_rule,eco_shift,$(SETUP) flow/eco.tcl $(SDC) $(STAGES)/8_2_eco.odb))
+$(eval $(call hash_rule,finish,$(SETUP) flow/finish.tcl $(SDC) $(STAGES)/8_3_eco.odb))
 
 # SYNTHESIS
 # ORFS's own stages up to and including synthesis.
@@ -64,7 +66,7 @@ $(SYNTH_ODB) $(SYNTH_DIR)/1_2_yosys.v: $(HASH)/synth.sha
 define stage_rule
 $(STAGES)/$(1).odb: $(HASH)/$(2).sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) $(3) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	$(4) $(OPENROAD) $(3) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	@! grep -E '^\[ERROR|^Error' $(LOGS)/$(1).log
 endef
 
@@ -79,6 +81,8 @@ $(eval $(call stage_rule,7_1_repair,repair,flow/repair.tcl))
 $(eval $(call stage_rule,7_repair,repair_shift,flow/repair_shift.tcl))
 $(eval $(call stage_rule,8_1_global_route,global_route,flow/global_route.tcl))
 $(eval $(call stage_rule,8_route,route,flow/route.tcl))
+$(eval $(call stage_rule,8_2_eco,eco_func,flow/eco.tcl,ECO_MODE=func))
+$(eval $(call stage_rule,8_3_eco,eco_shift,flow/eco.tcl,ECO_MODE=shift))
 $(eval $(call stage_rule,9_final,finish,flow/finish.tcl))
 
 floorplan: $(STAGES)/2_floorplan.odb
@@ -91,6 +95,7 @@ cts: $(STAGES)/6_cts.odb
 repair: $(STAGES)/7_repair.odb
 global-route: $(STAGES)/8_1_global_route.odb
 route: $(STAGES)/8_route.odb
+eco: $(STAGES)/8_3_eco.odb
 final: $(STAGES)/9_final.odb
 
 # GDS
@@ -241,6 +246,42 @@ reset-xcheck-bad:
 
 scan-shift: $(STAGES)/5_2_stitch.odb
 	python3 scripts/scan_shift.py $(STAGES)/5_2_stitch.odb --chains $(REPORTS)/scan_chains.txt --threads 3
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, every check of the sign-off tool in
+# both modes at every corner, then the project's own checks on the final views.
+# Each part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/ikaite_eq
+SIGNOFF_ARGS ?=
+FINAL = $(STAGES)/9_final
+.PHONY: signoff own-checks
+signoff: $(FINAL).gds
+	@mkdir -p $(REPORTS)
+	status=0; \
+	signoff run signoff/ikaite_eq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff.txt || status=1; \
+	grep -q '^SIGNOFF PASS' $(REPORTS)/signoff.txt || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final database, its SPEF and its netlist.
+own-checks: $(FINAL).gds
+	@mkdir -p $(REPORTS) $(LOGS)
+	failed=""; \
+	python3 scripts/scan_shift.py $(FINAL).odb --chains $(REPORTS)/scan_chains.txt --out build/simcheck/scan_shift_final --threads 3 \
+	  > $(LOGS)/own_scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	tail -1 $(LOGS)/own_scan_shift.log; \
+	scripts/reset_xcheck.sh $(RTL_DIR) > $(LOGS)/own_reset_rtl.log 2>&1 || failed="$$failed reset_xcheck_rtl"; \
+	tail -1 $(LOGS)/own_reset_rtl.log; \
+	scripts/reset_xcheck.sh $(FINAL).v > $(LOGS)/own_reset_final.log 2>&1 || failed="$$failed reset_xcheck_final"; \
+	tail -1 $(LOGS)/own_reset_final.log; \
+	python3 scripts/clock_report.py $(FINAL).odb $(FINAL).spef > $(REPORTS)/clock_9_final.rpt 2>&1 || failed="$$failed clock_report"; \
+	tail -1 $(REPORTS)/clock_9_final.rpt; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/hold_report.tcl > $(LOGS)/own_hold.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_hold.log || failed="$$failed hold_report"; \
+	sed -n '/^cause/,$$p' $(LOGS)/own_hold.log > $(REPORTS)/hold_9_final.rpt; tail -1 $(REPORTS)/hold_9_final.rpt; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/own_floorplan.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_floorplan.log || failed="$$failed check_floorplan"; \
+	grep -E '^(PASS|FAIL) utilization' $(LOGS)/own_floorplan.log; tail -1 $(LOGS)/own_floorplan.log; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: 6 passed"
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The

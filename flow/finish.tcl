@@ -1,7 +1,7 @@
 set corners {slow typ fast}
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 8_route
+load_stage 8_3_eco
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -89,11 +89,11 @@ write_def $stage_dir/9_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp} $stage_dir/9_final.v
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $stage_dir/9_final.spef
+# flow/extract.tcl extracts the saved database in a session of its own, as
+# sign-off does. The unscaled SPEF is the final one.
+exec env ODB=$stage_dir/9_final.odb SPEF=$stage_dir/9_final openroad -exit -no_init -threads 8 flow/extract.tcl > $report_dir/9_final_extract.log 2>@1
 foreach corner $corners {
-  read_spef -corner $corner $stage_dir/9_final.spef
+  read_spef -corner $corner $stage_dir/9_final_$corner.spef
 }
 set prefix $report_dir/9_final
 set summary [open $prefix.summary.rpt w]

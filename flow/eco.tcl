@@ -1,0 +1,193 @@
+set corners {slow typ fast}
+source flow/setup.tcl
+set ::clock_tree_built 1
+
+# ROUNDS
+# The routed database is repaired in one round for each sign-off mode, with that
+# mode's own constraints: func (8_route to 8_2_eco) for electrical limits, setup
+# and hold, then shift (8_2_eco to 8_3_eco) for hold on the scan paths and the
+# scan outputs.
+set mode $::env(ECO_MODE)
+set rounds {func {8_route 8_2_eco} shift {8_2_eco 8_3_eco}}
+lassign [dict get $rounds $mode] input_stage output_stage
+# A trial round can read and write another folder
+if {[info exists ::env(ECO_STAGE_DIR)]} {
+  set stage_dir $::env(ECO_STAGE_DIR)
+  set report_dir $::env(ECO_STAGE_DIR)
+}
+read_db $stage_dir/$input_stage.odb
+read_sdc constraints/$mode.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_dir $report_dir/eco_$mode
+file mkdir $eco_dir
+
+# EXTRACTED PARASITICS
+# The repair reads the routed wires as sign-off does, from flow/extract.tcl in a
+# session of its own.
+proc read_extraction {odb tag} {
+  set prefix $::eco_dir/$tag
+  exec env ODB=$odb SPEF=$prefix openroad -exit -no_init -threads 8 flow/extract.tcl > $prefix.log 2>@1
+  foreach corner $::corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+proc report_slack {label} {
+  foreach corner $::corners {
+    puts [format "SLACK %s %s setup WNS %.3f TNS %.2f hold WNS %.3f TNS %.2f" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+read_extraction $stage_dir/$input_stage.odb before
+report_slack before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# NET SIGNATURES
+# A net whose pins change or move loses its wires and is routed again.
+proc signatures {} {
+  set result [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+set before [signatures]
+
+# REPAIR
+# Electrical limits first, then setup, then hold at every corner with a margin
+# for what the final routing of the new cells adds.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+if {$mode eq "func"} {
+  # The resizer counts antenna diodes as fanout, and sign-off does not: on a
+  # net that antenna repair gave many diodes it inserted weak fanout buffers
+  # whose routed wires then broke setup by 1.1 ns. The diodes leave their nets
+  # during electrical repair and join the driver's net again after it.
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend diodes [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach pair $diodes {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  puts "ECO [llength $diodes] antenna diodes kept out of electrical repair"
+
+  # repair_design sizes against wires that it estimates, and reads no SPEF, so
+  # it leaves the long routed wires at SRAM pins over their limits. Each SRAM
+  # input over its slew limit gets a buffer beside it, and each SRAM output over
+  # its capacitance limit a buffer that drives all its former loads.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set macro_pins [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set macro_pins $name $pin
+    }
+  }
+  set index 0
+  dict for {name pin} $macro_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set sta_net [get_nets -of_objects $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {[$iterm isInputSignal]} {
+      set loads [list $pin]
+    } else {
+      set loads {}
+      foreach other [get_pins -of_objects $sta_net] {
+        if {[sta::pin_direction $other] eq "input" && [get_full_name $other] ne $name} {
+          lappend loads $other
+        }
+      }
+    }
+    insert_buffer -buffer_cell [get_lib_cells */sg13g2_buf_4] -net $sta_net -load_pins $loads \
+      -location $location -buffer_name sram_pin_buffer_$index -net_name sram_pin_net_$index
+    puts "ECO $name: sram_pin_buffer_$index"
+    incr index
+  }
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+}
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# LEGALIZATION
+# Cells that were there before are locked, so only new and resized cells move.
+foreach inst $locked {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {200 50}
+foreach inst $locked {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+# The legalizer can leave a new cell on a locked antenna diode. A second pass
+# with every cell free clears such overlaps; a cell it moves changes the
+# signatures of its nets, which are then routed again.
+detailed_placement -max_displacement {200 50}
+check_placement -verbose
+global_connect
+
+set after [signatures]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "ECO $touched nets touched"
+
+global_route -end_incremental -congestion_report_file $report_dir/${output_stage}_congestion.rpt
+
+# ROUTING
+detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_connect
+  detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $report_dir/${output_stage}_antennas.rpt
+
+save_stage $output_stage
+
+# RESULT
+read_extraction $stage_dir/$output_stage.odb after
+report_slack after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
