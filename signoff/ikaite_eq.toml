@@ -142,3 +142,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after synthesis and the chains are stitched after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["smp_tdata[0]", "smp_tdata[1]", "smp_tdata[2]", "smp_tdata[16]", "smp_tdata[17]", "smp_tdata[18]"]
+reason = "the sample rounding (x + 8) >>> 4 of the interface specification, section Sample stream, cannot depend on the low three bits of each component, since 8 adds nothing below bit 3"
