@@ -15,12 +15,18 @@ red), made by `make picture`.
 ## Status
 
 The RTL, the reference model, the testbench and the flow through detailed placement are complete and meet their
-targets. The back end now runs on to a routed database and a GDS (`make gds`: scan stitching, clock trees, repair
-in both modes, global and detailed routing, fill), with router DRC at 0 and setup met after extraction
-(runs/route_final.rst), but the design is **not signed off**: the full `signoff` run, KLayout DRC and LVS, IR drop
-and the hand-off views have not been run, and the known misses are listed in signoff/pending (scan shift corrupted
-by a flush register without a test-mode bypass, routed hold -0.069 ns on SRAM data pins, 17 electrical limits). The figures below come from commit 0f31820 (RTL as in ab584e0) unless a run
-says otherwise.
+targets. The back end runs on to a routed database and a GDS (`make gds`: scan stitching, clock trees, repair in
+both modes, global and detailed routing, an ECO round for each mode on the routed database, fill), but the design
+is **not signed off**. The full `signoff` run has not yet been made on the current RTL; a run of its layout and
+timing checks on the routed database of the previous RTL found setup -0.448 ns and hold -0.111 ns, SRAM pins over
+their slew and capacitance limits, and a netlist that Yosys could not read. The flow changes for each are in, and
+signoff/pending lists every open item. KLayout DRC and LVS, IR drop and power have never run.
+
+**RTL freeze** is declared at commit f5668cb. From there on, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit. The last change (f5668cb) came from the scan shift simulation: the
+engine's flush register cleared 682 chain flops during shift.
+
+The figures below come from commit 0f31820 (RTL as in ab584e0) unless a run says otherwise.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -28,18 +34,19 @@ says otherwise.
 | Cycles per symbol | 4 at four lanes | 4.000 | sign-off bench, workload run | met |
 | Tap-update loop | at most 20 cycles | 17 | sign-off bench, workload run | met |
 | Strobe to restored taps in use | at most 8 cycles | 8 (worst of phases E = -4 to +4) | sign-off bench, switch_idle run | met |
-| Coverage | 90% of lines and branches | pass | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
+| Coverage | 90% of lines and branches | pass | `signoff --only coverage` in `make ci`, on f5668cb | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass | `signoff --only mutants` in `make ci`, on f5668cb | met |
 | Placed setup WNS on clk_eq, slow corner, both modes | at least -0.365 ns | func -0.03 ns, shift +27.53 ns | runs/place_operands.rst | met |
-| Setup and hold at every corner after routing | 0 | not routed | | open |
-| Hold buffers | under 8% of cell area | 1.16% (724 buffers), but routed hold misses by 0.069 ns | runs/route_final.rst, uncommitted run | open |
-| Clock skew and insertion, clk_eq slow corner | 0.6 ns and 2.7 ns | 0.403 ns and 2.600 ns (func) | runs/route_final.rst, uncommitted run | met, not signed off |
+| Setup and hold at every corner after routing | 0 | func ECO round: setup +0.112 ns, hold +0.042 / +0.053 / +0.032 ns (slow / typ / fast) at the flow's copy of the sign-off extraction | build log of flow/eco.tcl (before its SRAM pin buffers) on the RTL of f5668cb, not judged by `signoff` | open |
+| Scan shift through every chain | all 8 pass | 8 of 8 on the stitched placement | `make scan-shift` on f5668cb | final netlist not run |
+| Hold buffers | under 8% of cell area | 1.16% (724 buffers) | runs/route_final.rst, previous RTL | not measured on this RTL |
+| Clock skew and insertion, clk_eq slow corner | 0.6 ns and 2.7 ns | 0.403 ns and 2.600 ns (func) | runs/route_final.rst, previous RTL | not signed off |
 | Static IR drop | under 3% per rail | not analysed | | open |
 | Logic cells at 3, 4 and 5 lanes | record (planned 27,000) | 45,073 / 53,626 / 53,626 at first synthesis, 54,975 now | runs/synth_lanes.rst | recorded |
 | Outline | 54% start, 1.5:1 | core 1,880.64 x 1,254.96 um, die 1,913.28 x 1,285.20 um | runs/place_operands.rst | corners layout |
 
-The bench figures and the function checks come from `signoff run signoff/ikaite_eq.toml --only
-lock,design,bench,coverage,mutants,goals` on commit 50c6403. The block has one level, so flat timing is the
+The bench figures come from `signoff run signoff/ikaite_eq.toml --only
+lock,design,bench,coverage,mutants,goals` on commit 50c6403, repeated with the same figures on f5668cb. The block has one level, so flat timing is the
 level's own.
 
 ## Tools
@@ -58,6 +65,9 @@ pytest for the model's tests.
 | `make timing-place` | slow-corner timing of the placed design in both modes, reports in build/flow/reports |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make gds` | the back end after placement, to build/flow/stages/9_final.gds |
+| `make eco` | the routed ECO rounds, func then shift, on parasitics extracted as at sign-off |
+| `make signoff` | the flow to GDS, the full `signoff` run, then `make own-checks` |
+| `make own-checks` | scan shift, reset check, clock and hold reports and floorplan check on the final views |
 | `make clock-report`, `make hold-report` | skew and insertion by clock and corner; hold buffers by cause |
 | `make reset-xcheck`, `make scan-shift` | four-state reset check in Icarus; shift through every stitched chain |
 | `make lanes` | cell counts at three, four and five lanes |
@@ -76,6 +86,6 @@ Each flow stage saves its database under build/flow/stages and reruns only when 
 | tests/cases/ | cases written by the generator, and the floorplan check's bad case |
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | ORFS settings and the Tcl stages |
-| scripts/ | floorplan check and layout picture |
+| scripts/ | floorplan check, layout picture, clock and hold reports, reset check, scan shift simulation |
 | signoff/ | sign-off configuration; `ikaite_eq.limits.toml` is the specification's locked limits |
 | runs/ | table of runs and a record of each run that decided something |
