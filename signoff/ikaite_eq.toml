@@ -65,6 +65,21 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# SCAN PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.65]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.65]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # SHIFT MODE
 [[timing.port]]
 name = "*_rst_n"
