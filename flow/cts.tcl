@@ -64,6 +64,30 @@ buffer_wire clk_eq [$root findITerm A0]
 buffer_wire scan_clk [$root findITerm A1]
 buffer_wire scan_clk [[$block findInst clk_fe_mux.mux_cell] findITerm A1]
 
+# SHIFT-MODE BALANCE
+# In shift mode scan_clk drives both trees. The clk_fe tree is about 1.4 ns
+# shorter than the clk_eq tree at the slow corner, which put the clk_fe port
+# registers 1.34 ns ahead of the mean of all port registers, where sign-off
+# allows 1.2 ns. A chain of 10 buffers on the scan clock's wire into the clk_fe
+# mux delays that tree in shift mode alone; the functional clocks never pass it.
+set mux_pin [[$block findInst clk_fe_mux.mux_cell] findITerm A1]
+set chain_net [$mux_pin getNet]
+lassign [[$mux_pin getInst] getLocation] chain_x chain_y
+$mux_pin disconnect
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+for {set stage 0} {$stage < 10} {incr stage} {
+  set name scan_clk_fe_delay_$stage
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set next [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm X] connect $next
+  $buffer setLocation $chain_x [expr {$chain_y + [um 3.78] * (1 + $stage % 4)}]
+  $buffer setPlacementStatus PLACED
+  set chain_net $next
+}
+$mux_pin connect $chain_net
+puts "DELAY 10 buffers on scan_clk into the clk_fe mux"
+
 # CLOCK GATES AT THE ROOT
 # The engine's lane gate alone clocks 1,879 registers over the whole die, so
 # every gated tree is about as deep as the free one. The gates are gathered

@@ -12,3 +12,4 @@ repair_modes,2026-12-24,uncommitted,repaired,0.031,0.00,0.030,not routed,not rou
 global_route_first,2026-12-24,uncommitted,global route,-0.883,-106.04,-0.058,0,not routed,1528615
 global_route_repair,2026-12-24,uncommitted,global route,-0.078,-0.95,0.021,0,not routed,1534570
 route_final,2026-12-24,uncommitted,routed,0.048,0.00,-0.069,0,0,1535400
+signoff_first,2026-12-24,c6e7f10,sign-off (layout and timing checks),-0.448,,-0.111,0,0,1016922
