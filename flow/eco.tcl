@@ -128,7 +128,7 @@ if {$mode eq "func"} {
         }
       }
     }
-    insert_buffer -buffer_cell [get_lib_cells */sg13g2_buf_4] -net $sta_net -load_pins $loads \
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net $sta_net -load_pins $loads \
       -location $location -buffer_name sram_pin_buffer_$index -net_name sram_pin_net_$index
     puts "ECO $name: sram_pin_buffer_$index"
     incr index
