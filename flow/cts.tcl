@@ -64,35 +64,16 @@ buffer_wire clk_eq [$root findITerm A0]
 buffer_wire scan_clk [$root findITerm A1]
 buffer_wire scan_clk [[$block findInst clk_fe_mux.mux_cell] findITerm A1]
 
-# SHIFT-MODE BALANCE
-# In shift mode scan_clk drives both trees. The clk_fe tree is about 1.4 ns
-# shorter than the clk_eq tree at the slow corner, which put the clk_fe port
-# registers 1.34 ns ahead of the mean of all port registers, where sign-off
-# allows 1.2 ns. A chain of 10 buffers on the scan clock's wire into the clk_fe
-# mux delays that tree in shift mode alone; the functional clocks never pass it.
-set mux_pin [[$block findInst clk_fe_mux.mux_cell] findITerm A1]
-set chain_net [$mux_pin getNet]
-lassign [[$mux_pin getInst] getLocation] chain_x chain_y
-$mux_pin disconnect
-set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
-for {set stage 0} {$stage < 10} {incr stage} {
-  set name scan_clk_fe_delay_$stage
-  set buffer [odb::dbInst_create $block $delay_master $name]
-  set next [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm A] connect $chain_net
-  [$buffer findITerm X] connect $next
-  $buffer setLocation $chain_x [expr {$chain_y + [um 3.78] * (1 + $stage % 4)}]
-  $buffer setPlacementStatus PLACED
-  set chain_net $next
-}
-$mux_pin connect $chain_net
-puts "DELAY 10 buffers on scan_clk into the clk_fe mux"
-
 # CLOCK GATES AT THE ROOT
 # The engine's lane gate alone clocks 1,879 registers over the whole die, so
 # every gated tree is about as deep as the free one. The gates are gathered
 # around the root, which keeps the tree above them short and the delay chain
 # that balances the free branch against them short as well.
+#
+# Each gate drives a buf_16 beside it. The gate's own output is weak: on the
+# routed database of f8395f0 a gate driving the 0.14 pF wire to its tree's
+# first buffer took 0.62 ns at the slow corner with a 0.72 ns slew, and that
+# buffer took 0.35 ns more, on the deepest branch of the clk_eq tree.
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[[$inst findITerm CLK] getNet] getName] eq [$tree_net getName]} {
@@ -103,11 +84,23 @@ set index 0
 foreach gate $gates {
   set column [expr {$index % 6}]
   set row [expr {$index / 6}]
-  $gate setLocation [expr {$center_x - [um 30] + $column * [um 12]}] [expr {$center_y - [um 12] + $row * [um 3.78]}]
+  set x [expr {$center_x - [um 72] + $column * [um 24]}]
+  set y [expr {$center_y - [um 12] + $row * [um 3.78]}]
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set name clkgate_buffer_$index
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set gate_net [odb::dbNet_create $block ${name}_net]
+  [$gate findITerm GCLK] disconnect
+  [$gate findITerm GCLK] connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm X] connect $gated_net
+  $buffer setLocation [expr {$x + [um 8.64]}] $y
+  $buffer setPlacementStatus PLACED
   incr index
 }
-puts "GATES [llength $gates] clock gates moved to the root"
+puts "GATES [llength $gates] clock gates moved to the root, each with a buf_16 on its output"
 
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on the gates' macro tree, where they came out
@@ -249,8 +242,61 @@ foreach net $clock_nets {
   incr split
 }
 
-# LEGALIZATION
+# SHIFT-MODE BALANCE
+# In shift mode scan_clk drives both trees. The clk_fe tree is shorter than the
+# clk_eq tree, which put the clk_fe port registers 1.34 ns ahead of the mean of
+# all port registers on the routed database of c6e7f10, where sign-off allows
+# 1.2 ns. A chain of buf_4 cells on the scan clock's wire into the clk_fe mux
+# delays that tree in shift mode alone; the functional clocks never pass it.
+# Both trees are reached from their ports over wires of about the same length
+# in either mode, so the chain takes the difference of the two trees' mean
+# register arrivals in functional mode, at the slow corner and placement
+# parasitics. Ten stages added 1.63 ns at the slow corner on the routed
+# database of f8395f0, about 0.163 ns a stage.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property $pin name] ne "CLK"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} { error "no registers on $clock" }
+  return [expr {$sum / $count}]
+}
+# The test pins are free in the flow constraints, and their data arrivals reach
+# the clock pins through the muxes and the gates' test enables; they are held
+# in their functional state while the clock arrivals are read.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set eq_mean [mean_arrival clk_eq]
+set fe_mean [mean_arrival clk_fe]
+unset_case_analysis [get_ports {test_mode scan_en}]
+set stages [expr {max(0, round(($eq_mean - $fe_mean) / 0.163))}]
+puts [format "BALANCE clk_eq mean %.3f ns, clk_fe mean %.3f ns: %d delay stages" $eq_mean $fe_mean $stages]
+set mux_pin [[$block findInst clk_fe_mux.mux_cell] findITerm A1]
+set chain_net [$mux_pin getNet]
+lassign [[$mux_pin getInst] getLocation] chain_x chain_y
+$mux_pin disconnect
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set name scan_clk_fe_delay_$stage
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set next [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm X] connect $next
+  $buffer setLocation $chain_x [expr {$chain_y + [um 3.78] * (1 + $stage % 4)}]
+  $buffer setPlacementStatus PLACED
+  set chain_net $next
+}
+$mux_pin connect $chain_net
+
+# LEGALIZATION
 estimate_parasitics -placement
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring

@@ -63,6 +63,63 @@ proc signatures {} {
 }
 set before [signatures]
 
+# SRAM PINS
+# repair_design sizes against wires that it estimates, and reads no SPEF, so it
+# leaves long routed wires at SRAM pins near or over their limits, and the
+# final routing of new cells can push a pin over. Each SRAM input whose slew
+# is above a share of its limit gets a buffer beside it, and each SRAM output
+# whose load is above that share of its limit a buffer that drives all its
+# former loads. The limits are the SRAM views' own: 0.5952 ns of input slew and
+# 0.064 pF on an output. A design limit at the share is set only while the
+# violators are listed, since the tightest limit holds; a large one then leaves
+# the views' limits in force again.
+set sram_buffer_index 0
+proc sram_pin_violators {share} {
+  set_max_transition [expr {0.5952 * $share}] [current_design]
+  set_max_capacitance [expr {0.064 * $share}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  set macro_pins [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+    dict set macro_pins $name $pin
+  }
+  return $macro_pins
+}
+proc buffer_sram_pins {share} {
+  set macro_pins [sram_pin_violators $share]
+  dict for {name pin} $macro_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set sta_net [get_nets -of_objects $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {[$iterm isInputSignal]} {
+      set loads [list $pin]
+    } else {
+      set loads {}
+      foreach other [get_pins -of_objects $sta_net] {
+        if {[sta::pin_direction $other] eq "input" && [get_full_name $other] ne $name} {
+          lappend loads $other
+        }
+      }
+    }
+    set name_base sram_pin_buffer_${::mode}_$::sram_buffer_index
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net $sta_net -load_pins $loads \
+      -location $location -buffer_name $name_base -net_name ${name_base}_net
+    puts "ECO $name: $name_base"
+    incr ::sram_buffer_index
+  }
+  return [dict size $macro_pins]
+}
+
 # REPAIR
 # Electrical limits first, then setup, then hold at every corner with a margin
 # for what the final routing of the new cells adds.
@@ -96,98 +153,90 @@ if {$mode eq "func"} {
   }
   puts "ECO [llength $diodes] antenna diodes kept out of electrical repair"
 
-  # repair_design sizes against wires that it estimates, and reads no SPEF, so
-  # it leaves the long routed wires at SRAM pins over their limits. Each SRAM
-  # input over its slew limit gets a buffer beside it, and each SRAM output over
-  # its capacitance limit a buffer that drives all its former loads.
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set macro_pins [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      dict set macro_pins $name $pin
-    }
-  }
-  set index 0
-  dict for {name pin} $macro_pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set sta_net [get_nets -of_objects $pin]
-    lassign [$iterm getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    if {[$iterm isInputSignal]} {
-      set loads [list $pin]
-    } else {
-      set loads {}
-      foreach other [get_pins -of_objects $sta_net] {
-        if {[sta::pin_direction $other] eq "input" && [get_full_name $other] ne $name} {
-          lappend loads $other
-        }
-      }
-    }
-    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net $sta_net -load_pins $loads \
-      -location $location -buffer_name sram_pin_buffer_$index -net_name sram_pin_net_$index
-    puts "ECO $name: sram_pin_buffer_$index"
-    incr index
-  }
+  buffer_sram_pins 0.85
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+# Hold buffers land at SRAM inputs too, on wires that are not routed yet.
+buffer_sram_pins 0.85
 
-# LEGALIZATION
+# LEGALIZATION AND ROUTING
 # Cells that were there before are locked, so only new and resized cells move.
-foreach inst $locked {
-  if {![catch {$inst getName}]} {
-    $inst setPlacementStatus LOCKED
+proc legalize_and_route {locked before label} {
+  foreach inst $locked {
+    if {![catch {$inst getName}]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement -max_displacement {200 50}
-foreach inst $locked {
-  if {![catch {$inst getName}]} {
-    $inst setPlacementStatus PLACED
+  detailed_placement -max_displacement {200 50}
+  foreach inst $locked {
+    if {![catch {$inst getName}]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-# The legalizer can leave a new cell on a locked antenna diode. A second pass
-# with every cell free clears such overlaps; a cell it moves changes the
-# signatures of its nets, which are then routed again.
-detailed_placement -max_displacement {200 50}
-check_placement -verbose
-global_connect
-
-set after [signatures]
-set touched 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "ECO $touched nets touched"
-
-global_route -end_incremental -congestion_report_file $report_dir/${output_stage}_congestion.rpt
-
-# ROUTING
-detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
+  # The legalizer can leave a new cell on a locked antenna diode. A second pass
+  # with every cell free clears such overlaps; a cell it moves changes the
+  # signatures of its nets, which are then routed again.
+  detailed_placement -max_displacement {200 50}
+  check_placement -verbose
   global_connect
-  detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -verbose 1
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_antennas -report_file $report_dir/${output_stage}_antennas.rpt
 
+  set after [signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$::block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "ECO $label: $touched nets touched"
+
+  global_route -end_incremental -congestion_report_file $::report_dir/${label}_congestion.rpt
+
+  detailed_route -output_drc $::report_dir/${label}_drc.rpt -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route -output_drc $::report_dir/${label}_drc.rpt -verbose 1
+  }
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  check_antennas -report_file $::report_dir/${label}_antennas.rpt
+}
+legalize_and_route $locked $before $output_stage
 save_stage $output_stage
 
 # RESULT
 read_extraction $stage_dir/$output_stage.odb after
 report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SECOND PASS
+# An SRAM pin that the final wires still leave over its limit gets its buffer
+# now, and only the nets that this touches are routed again.
+set left [dict size [sram_pin_violators 1.0]]
+puts "ECO $left SRAM pins over their limits after routing"
+if {$left > 0} {
+  set before [signatures]
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  buffer_sram_pins 0.95
+  legalize_and_route $locked $before ${output_stage}_pass2
+  save_stage $output_stage
+  read_extraction $stage_dir/$output_stage.odb after_pass2
+  report_slack after_pass2
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set left [dict size [sram_pin_violators 1.0]]
+  puts "ECO $left SRAM pins over their limits after the second pass"
+}
 report_design_area
