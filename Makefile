@@ -211,6 +211,12 @@ picture: $(STAGES)/5_place.odb
 	echo "read_db $(STAGES)/5_place.odb; write_def $(BUILD)/picture/5_place.def" | openroad -exit -no_init > $(LOGS)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/picture/5_place.def doc/images/placed.png
 
+# doc/images/routed.png is generated from the final GDS by this target.
+.PHONY: picture-routed
+picture-routed: $(STAGES)/9_final.gds
+	@mkdir -p doc/images
+	$${PYTHON_EXE:-python3} scripts/routed_picture.py $(STAGES)/9_final.gds doc/images/routed.png
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(STAGES)/5_place.odb
 	@mkdir -p $(LOGS)
@@ -246,6 +252,19 @@ reset-xcheck-bad:
 
 scan-shift: $(STAGES)/5_2_stitch.odb
 	python3 scripts/scan_shift.py $(STAGES)/5_2_stitch.odb --chains $(REPORTS)/scan_chains.txt --threads 3
+
+# The bad case must fail: a flop of chain 3 is cleared by another flop of its
+# chain during shift.
+.PHONY: scan-shift-bad
+scan-shift-bad: $(STAGES)/5_2_stitch.odb
+	@mkdir -p $(LOGS) $(BUILD)/cases
+	ODB=$(STAGES)/5_2_stitch.odb CHAINS=$(REPORTS)/scan_chains.txt $(OPENROAD) tests/cases/scan_bad/make_bad.tcl > $(LOGS)/scan_bad_make.log 2>&1 || { tail -30 $(LOGS)/scan_bad_make.log; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(LOGS)/scan_bad_make.log
+	if python3 scripts/scan_shift.py $(BUILD)/cases/scan_bad.odb --chains $(REPORTS)/scan_chains.txt --out build/simcheck/scan_shift_bad --threads 3 > $(LOGS)/scan_shift_bad.log 2>&1; then \
+	  echo "scan_shift passed a chain that clears itself"; exit 1; fi
+	grep -E '^TRACE FAIL .* cleared by the flop' $(LOGS)/scan_shift_bad.log
+	grep -E 'SHIFT FAIL chain 3 ' $(LOGS)/scan_shift_bad.log
+	grep -E '^SCAN SHIFT FAIL: .*shift FAILED' $(LOGS)/scan_shift_bad.log
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, every check of the sign-off tool in
