@@ -73,7 +73,12 @@ set before [signatures]
 # 0.064 pF on an output. A design limit at the share is set only while the
 # violators are listed, since the tightest limit holds; a large one then leaves
 # the views' limits in force again.
+# A buffered output keeps its net's name and with it the parasitics read from
+# the SPEF until the next extraction, so it would read as over its limit again
+# and get a second buffer in series on the SRAM's read path: a pin is buffered
+# once between extractions.
 set sram_buffer_index 0
+set sram_buffered [dict create]
 proc sram_pin_violators {share} {
   set_max_transition [expr {0.5952 * $share}] [current_design]
   set_max_capacitance [expr {0.064 * $share}] [current_design]
@@ -96,7 +101,11 @@ proc sram_pin_violators {share} {
 }
 proc buffer_sram_pins {share} {
   set macro_pins [sram_pin_violators $share]
+  set inserted 0
   dict for {name pin} $macro_pins {
+    if {[dict exists $::sram_buffered $name]} continue
+    dict set ::sram_buffered $name 1
+    incr inserted
     set iterm [sta::sta_to_db_pin $pin]
     set sta_net [get_nets -of_objects $pin]
     lassign [$iterm getAvgXY] found x y
@@ -117,7 +126,7 @@ proc buffer_sram_pins {share} {
     puts "ECO $name: $name_base"
     incr ::sram_buffer_index
   }
-  return [dict size $macro_pins]
+  return $inserted
 }
 
 # REPAIR
@@ -230,6 +239,7 @@ if {$left > 0} {
     }
   }
   global_route -start_incremental
+  set sram_buffered [dict create]
   buffer_sram_pins 0.95
   legalize_and_route $locked $before ${output_stage}_pass2
   save_stage $output_stage
