@@ -47,7 +47,8 @@ report_slack before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # NET SIGNATURES
-# A net whose pins change or move loses its wires and is routed again.
+# A net whose pins change, move or change their cell's master loses its wires
+# and is routed again.
 proc signatures {} {
   set result [dict create]
   foreach net [$::block getNets] {
@@ -55,7 +56,7 @@ proc signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
     }
     dict set result [$net getName] [lsort $pins]
   }
@@ -225,11 +226,25 @@ report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # SECOND PASS
-# An SRAM pin that the final wires still leave over its limit gets its buffer
-# now, and only the nets that this touches are routed again.
+# What the final wires still leave open is repaired once more on their own
+# extraction: SRAM pins over their limits get their buffers, and setup (func)
+# or hold is repaired where it fails at any corner. On the route of 249e719 the
+# first round ended 0.021 ns short of setup at the slow corner, on an SRAM read
+# path that its new output buffer had lengthened. Only the nets that this
+# touches are routed again.
+proc worst {kind} {
+  set worst ""
+  foreach corner $::corners {
+    set slack [sta::worst_slack $kind -corner $corner]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 set left [dict size [sram_pin_violators 1.0]]
-puts "ECO $left SRAM pins over their limits after routing"
-if {$left > 0} {
+set setup_open [expr {$mode eq "func" && [worst -max] < 0.0}]
+set hold_open [expr {[worst -min] < 0.0}]
+puts [format "ECO after routing: %d SRAM pins over their limits, setup WNS %.3f, hold WNS %.3f" $left [worst -max] [worst -min]]
+if {$left > 0 || $setup_open || $hold_open} {
   set before [signatures]
   remove_fillers
   set locked {}
@@ -241,12 +256,18 @@ if {$left > 0} {
   global_route -start_incremental
   set sram_buffered [dict create]
   buffer_sram_pins 0.95
+  if {$setup_open} {
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  }
+  if {$hold_open} {
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+  }
   legalize_and_route $locked $before ${output_stage}_pass2
   save_stage $output_stage
   read_extraction $stage_dir/$output_stage.odb after_pass2
   report_slack after_pass2
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set left [dict size [sram_pin_violators 1.0]]
-  puts "ECO $left SRAM pins over their limits after the second pass"
+  puts [format "ECO after the second pass: %d SRAM pins over their limits, setup WNS %.3f, hold WNS %.3f" \
+    [dict size [sram_pin_violators 1.0]] [worst -max] [worst -min]]
 }
 report_design_area
