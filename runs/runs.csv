@@ -13,3 +13,4 @@ global_route_first,2026-12-24,uncommitted,global route,-0.883,-106.04,-0.058,0,n
 global_route_repair,2026-12-24,uncommitted,global route,-0.078,-0.95,0.021,0,not routed,1534570
 route_final,2026-12-24,uncommitted,routed,0.048,0.00,-0.069,0,0,1535400
 signoff_first,2026-12-24,c6e7f10,sign-off (layout and timing checks),-0.448,,-0.111,0,0,1016922
+signoff_full,2026-12-24,a70fe05,full sign-off in both modes (SIGNOFF PASS),0.045,0.00,0.042,0,0,1019468
