@@ -86,3 +86,14 @@ max = 20
 [[goal]]
 figure = "bench_switch_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+min = 2458000
+max = 2460000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515
