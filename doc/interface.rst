@@ -228,8 +228,7 @@ On a symbol that makes an update (see Training), with reference d:
     e_q = sat16(d_q - y_q)
     g_i[k] = e_i * x_i[n][k] + e_q * x_q[n][k]          (e times the conjugate of x)
     g_q[k] = e_q * x_i[n][k] - e_i * x_q[n][k]
-    s[k]   = 31                                          if p[k] = 0
-           = max(0, L(p[k]) + step - 8)                  otherwise, L(p) = floor(log2(p))
+    s[k]   = max(0, max(F, L(p[k])) + step - 8)          L(p) = floor(log2(p)), L(0) = 0
     D[k]   = (g[k] + 2^(s[k]-1)) >>> s[k]                if s[k] > 0, else g[k]   (each component)
     w[k]   = sat24(w[k] + D[k])                          (each component)
     p[k]   = p[k] + ((q[n][k] - p[k]) >>> avg)
@@ -237,6 +236,11 @@ On a symbol that makes an update (see Training), with reference d:
 where p[k] is the tap's 16-bit unsigned power estimate, q[n][k] the power of x[n][k], ``step`` and ``avg`` the step
 exponent and power averaging exponent of the live dwell's plan entry. sat24 limits to -2^23 ... 2^23-1. The shift
 s[k] uses the power estimate from before this update. The power update uses floor division (arithmetic shift).
+
+F is the floor of the leading-one position (``INIT_POWER[19:16]``). It keeps the step bounded when a power estimate
+is far below the signal's power, as after a restore of a word that was never written or was written with 0 or 1.
+With a sample power of 4096, step 8 and F = 10, an estimate of 0 gives a shift of 10 rather than 12, so the first
+updates are four times too large, not 4096 times. Software sets F a little below the lowest expected sample power.
 
 Update delay
 ~~~~~~~~~~~~
@@ -532,8 +536,8 @@ saturate at 0xFFFF and are cleared only by ``eq_rst_n``.
    * - 0x09
      - ``INIT_POWER``
      - RW
-     - 0x00000800
-     - [15:0] initial power estimate of every tap
+     - 0x000A0800
+     - [15:0] initial power estimate of every tap, [19:16] floor F of the leading-one position in the step shift
    * - 0x0A
      - ``STROBES_REPLACED``
      - RO

@@ -37,7 +37,7 @@ WRITABLE = {
     REG_PILOT_PERIOD: (0x000005C4, 0xFFFF),
     REG_PILOT_LENGTH: (0x00000024, 0xFF),
     REG_INIT_TAP: (0x00034000, 0x7FFFF),
-    REG_INIT_POWER: (0x00000800, 0xFFFF),
+    REG_INIT_POWER: (0x000A0800, 0xFFFFF),
 }
 ID_VALUE = 0x1CA17E01
 
@@ -89,10 +89,9 @@ def sample_power(sample):
     return min(0xFFFF, (i * i + q * q) >> 8)
 
 
-def update_shift(power, step):
-    if power == 0:
-        return 31
-    return max(0, power.bit_length() - 1 + step - 8)
+def update_shift(power, step, floor):
+    leading = max(floor, power.bit_length() - 1)
+    return max(0, leading + step - 8)
 
 
 def rounded_shift(value, shift):
@@ -403,7 +402,7 @@ class IkaiteEq:
         init_tap = self.registers[REG_INIT_TAP]
         taps = [(0, 0)] * TAPS
         taps[init_tap >> 16 & 7] = (signed(init_tap & 0xFFFF, 16) << 8, 0)
-        return taps, [self.registers[REG_INIT_POWER]] * TAPS
+        return taps, [self.registers[REG_INIT_POWER] & 0xFFFF] * TAPS
 
     # DWELL SWITCH
     def _switch(self, switch):
@@ -444,13 +443,14 @@ class IkaiteEq:
     # UPDATE
     def _commit(self, update):
         error_i, error_q = update.error
+        floor = self.registers[REG_INIT_POWER] >> 16 & 0xF
         taps = []
         powers = []
         for (w_i, w_q), (x_i, x_q), power, sample_power_value in zip(self.taps, update.window, self.powers,
                                                                       update.powers):
             g_i = error_i * x_i + error_q * x_q
             g_q = error_q * x_i - error_i * x_q
-            shift = update_shift(power, update.step)
+            shift = update_shift(power, update.step, floor)
             taps.append((saturate(w_i + rounded_shift(g_i, shift), 24),
                          saturate(w_q + rounded_shift(g_q, shift), 24)))
             powers.append(power + ((sample_power_value - power) >> update.avg))

@@ -7,7 +7,7 @@ from ikaite_eq_model import (
     OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_INIT_POWER, REG_PACKETS_DROPPED, REG_PAIR_DROPS,
     REG_PILOT_LENGTH, REG_PILOT_PERIOD, REG_PILOT_START, REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, RESET_EQ,
     RESET_FE, IkaiteEq, PlanEntry, Reference, Symbol, Update, filter_output, pack_power_word, pack_tap_word,
-    round_sample, scrambler_sequence, unpack_context)
+    round_sample, scrambler_sequence, unpack_context, update_shift)
 
 
 def standard_scrambler(length):
@@ -82,14 +82,20 @@ def test_sosf_sequence_start():
 
 
 # UPDATE
-def test_zero_power_gives_no_update():
-    model = IkaiteEq()
-    model.taps = [(1000, -1000)] * 8
-    model.powers = [0] * 8
+def test_low_power_takes_the_floor():
     window = [(2047, -2048)] * 8
-    model._commit(Update(Symbol(0, 0, 1, (0, 0), True), (32767, -32768), window, [32768] * 8, 15, 0))
-    assert model.taps == [(1000, -1000)] * 8
-    assert model.powers == [32768] * 8
+    results = []
+    for power in (0, 1, 0x3FF, 0x400):
+        model = IkaiteEq()                       # floor of the leading one at its reset value, 10
+        model.taps = [(1000, -1000)] * 8
+        model.powers = [power] * 8
+        model._commit(Update(Symbol(0, 0, 1, (0, 0), True), (300, -200), window, [32768] * 8, 12, 0))
+        results.append(model.taps)
+    assert results[0] == results[1] == results[2] == results[3]
+    assert results[0] != [(1000, -1000)] * 8
+    assert update_shift(0, 12, 10) == update_shift(1, 12, 10) == 14
+    assert update_shift(0x8000, 12, 10) == 19
+    assert update_shift(0, 3, 0) == 0
 
 
 def test_update_shift_and_rounding():
