@@ -1,9 +1,10 @@
 # RESETS
-# Both resets assert asynchronously and release through two-stage reset
-# synchronizers. Bound the raw pins into the synchronizers' registers.
-set reset_synchronizers [get_pins {*_reset_sync.stage1*/RESET_B *_reset_sync.stage2*/RESET_B}]
+# Each reset pin enters the first stage of a two-stage synchronizer in every
+# domain that it clears, so the internal resets assert and release on a clock
+# edge. Bound the raw pins into those first stages.
+set reset_synchronizers [get_pins {*_reset_sync.stage1*/D}]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {eq_rst_n fe_rst_n}] -to $reset_synchronizers
-# No hold check on an asynchronous pin
+# A synchronizer's first stage has no hold relation to the pin
 set_false_path -hold -from [get_ports {eq_rst_n fe_rst_n}]
 
 # FIFO POINTERS
