@@ -86,8 +86,8 @@ module ikaite_eq #(
     .rst_n_out (eq_rst_n_s)
   );
 
-  // The flush asserts asynchronously, so the engine takes it through two more
-  // flops before using it as data.
+  // The engine sees the flush two edges after the FIFO read side. The flush
+  // already asserts on a clk_eq edge, so these flops only keep that delay.
   sync_2ff #(.WIDTH(1)) flush_sync (
     .clk   (clk_eq_root),
     .rst_n (eq_rst_n_s),

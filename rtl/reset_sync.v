@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and two-flop release.
+// Reset synchronizer that asserts and releases on edges of its own clock.
 module reset_sync (
   input  wire clk,
   input  wire rst_n_in,
@@ -6,17 +6,16 @@ module reset_sync (
   output wire rst_n_out
 );
 
+  // Both stages sample the pin with no reset of their own, so the output
+  // falls and rises only after a clock edge. An asynchronous clear here
+  // would reach the clear pins of the core mid-cycle and could land inside
+  // the setup window of the registers that drive the SRAM pins.
   reg stage1;
   reg stage2;
 
-  always @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // Scan drives the reset straight from the pin

@@ -4,7 +4,7 @@ module reset_xcheck_tb;
 
   localparam real EQ_HALF = 3.6495;
   localparam real FE_HALF = 6.25;
-  localparam real RESET_NS = 25.0;
+  localparam real RESET_NS = 50.0;            // minimum pulse, four clk_fe periods
   localparam real SETTLE_NS = 50.0;           // four clk_fe periods after release
   localparam integer CHECK_CYCLES = 24;       // clk_eq cycles judged after settling
 
