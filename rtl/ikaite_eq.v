@@ -202,6 +202,7 @@ module ikaite_eq #(
   wire            live_train;
   wire [3:0]      live_step;
   wire [3:0]      live_avg;
+  wire [3:0]      shift_floor;
   wire [6:0]      live_context;
   wire            swap;
   wire [8*48-1:0] taps;
@@ -242,6 +243,7 @@ module ikaite_eq #(
     .live_train      (live_train),
     .live_step       (live_step),
     .live_avg        (live_avg),
+    .shift_floor     (shift_floor),
     .swap            (swap),
     .taps            (taps),
     .next_taps       (next_taps),
@@ -482,6 +484,7 @@ module ikaite_eq #(
     .init_gain        (init_gain),
     .init_tap         (init_tap),
     .init_power       (init_power),
+    .shift_floor      (shift_floor),
     .live_context     (live_context),
     .live_valid       (live_valid),
     .aligned          (aligned),
