@@ -9,14 +9,15 @@ import sys
 from ikaite_eq_model import (
     BANKS, OP_BANK_READ, OP_BANK_WRITE, OP_PLAN_READ, OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_INIT_POWER,
     REG_INIT_TAP, REG_PACKETS_DROPPED, REG_PAIR_DROPS, REG_PILOT_LENGTH, REG_PILOT_PERIOD, REG_PILOT_START,
-    REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS, REG_STROBES_REPLACED, RESET_BOTH, RESET_EQ, RESET_FE,
-    RESET_INITIAL, STROBE_AFTER_KNOWN, STROBE_IDLE_MEASURE, STROBE_REPLACED, TAPS, WRITABLE, IkaiteEq, PlanEntry,
+    REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS, REG_STROBES_REPLACED, RESET_BOTH,
+    RESET_EQ, RESET_FE, RESET_INITIAL, STROBE_AFTER_KNOWN, STROBE_IDLE_MEASURE, STROBE_REPLACED, TAPS, WRITABLE, IkaiteEq, PlanEntry,
     Reference, Undetermined, pack_power_word, pack_tap_word, saturate)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
-MODE_AFTER_FIRST_SWITCH = 0x10
 MODE_PREFIX = 0x20
+MODE_COUNTED = 0x40                          # expect holds one continuation per count of delivered old symbols
+CUT_WINDOW = 72                              # old symbols at most undelivered when the testbench cuts
 FREE_CONTEXTS = range(0x60, 0x80)            # left to the testbench in run config
 FREE_ENTRIES = range(0xC0, 0x100)
 
@@ -224,25 +225,70 @@ class Run:
         setup = list(setup)
         answers = self.model.configure(setup)
         segment = Segment(self, reset, setup, answers)
-        # Symbols left in the engine by a cut segment come out after fe_rst_n alone and cannot be told from
-        # the new ones, so such a segment is compared from its first switch on.
         segment.after_switch = bool(self.segments) and self.previous["prefix"] and reset == RESET_FE
+        segment.branches = self.branches(reset, setup) if segment.after_switch else None
         return segment
 
+    # After fe_rst_n alone the live taps depend on how many symbols of the cut segment were delivered, so the
+    # segment is modelled once for every distinct state that a count in the window leaves.
+    def branches(self, reset, setup):
+        states = self.previous["states"]
+        branches = {}
+        for count in self.previous["window"]:
+            state = states[count]
+            if state not in branches:
+                model = copy.deepcopy(self.model)
+                model.resume(state)
+                branches[state] = (model, [])
+            branches[state][1].append(count)
+        return list(branches.values())
+
     def end(self, segment, prefix=False):
-        symbols = self.model.run(segment.samples, segment.strobes)
         mode = segment.reset | (MODE_PREFIX if prefix else 0)
-        if segment.after_switch or not all(symbol.determined for symbol in symbols):
-            first_switch = next(symbol.number for symbol in symbols if symbol.tuser & 4)
-            assert all(symbol.determined for symbol in symbols[first_switch:]), "taps undetermined after the switch"
-            assert first_switch <= 8, "first switch too late in a segment compared from its first switch"
-            mode |= MODE_AFTER_FIRST_SWITCH
+        counts = []
+        if segment.branches:
+            symbols, written = self.end_branches(segment, counts)
+            mode |= MODE_COUNTED
+        else:
+            symbols = self.model.run(segment.samples, segment.strobes)
+            written = None
+        assert all(symbol.determined for symbol in symbols), "output depends on undetermined taps"
         if prefix:
             copy.deepcopy(self.model).cut(symbols)
         self.segments.append({"mode": mode, "setup": segment.setup, "answers": segment.answers,
-                              "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols})
-        self.previous = {"prefix": prefix, "symbols": symbols}
+                              "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols,
+                              "counts": counts, "variants": written})
+        self.previous = {"prefix": prefix, "symbols": symbols, "states": self.model.cut_states,
+                         "window": cut_window(symbols)}
         return symbols
+
+    def end_branches(self, segment, counts):
+        variants = []
+        outcomes = []
+        for model, branch_counts in segment.branches:
+            symbols = model.run(list(segment.samples), list(segment.strobes))
+            model.last_symbols = symbols
+            assert all(symbol.determined for symbol in symbols), "output depends on undetermined taps"
+            words = [symbol.word for symbol in symbols]
+            if words not in [variant[0] for variant in variants]:
+                variants.append((words, symbols))
+            index = [variant[0] for variant in variants].index(words)
+            counts += [(count, index) for count in branch_counts]
+            outcomes.append(model)
+        counts.sort()
+
+        # The state left behind may not depend on the count, except in bank words, which are marked.
+        kept = max(segment.branches, key=lambda branch: max(branch[1]))[0]
+        for model in outcomes:
+            assert live_state(model) == live_state(kept), "live taps depend on the count of delivered symbols"
+            for bank in range(BANKS):
+                for word in range(len(kept.banks[bank])):
+                    if model.banks[bank][word] != kept.banks[bank][word] or (bank, word) in model.undetermined_words:
+                        kept.undetermined_words.add((bank, word))
+        self.model = kept
+        kept_words = [symbol.word for symbol in kept.last_symbols]
+        symbols = next(variant[1] for variant in variants if variant[0] == kept_words)
+        return symbols, [variant[1] for variant in variants]
 
     def attempt(self, build, tries=50):
         """Builds a random segment again until the model can tell every compared output and answer."""
@@ -261,12 +307,19 @@ class Run:
         files = {}
         for number, segment in enumerate(self.segments):
             folder = os.path.join(self.name, f"seg{number}")
-            files[os.path.join(folder, "mode.hex")] = hex_text([segment["mode"]], 6)
+            files[os.path.join(folder, "mode.hex")] = hex_text([segment["mode"]], 7)
             files[os.path.join(folder, "setup.hex")] = hex_text(segment["setup"], 9)
             files[os.path.join(folder, "answers.hex")] = hex_text(
                 [last << 8 | byte for last, byte in segment["answers"]], 9)
             files[os.path.join(folder, "samples.hex")] = hex_text(segment["samples"], 34)
             files[os.path.join(folder, "strobes.hex")] = hex_text(segment["strobes"], 32)
+            if segment["counts"]:
+                expect, head = continuations(segment["variants"])
+                files[os.path.join(folder, "counts.hex")] = hex_text(
+                    [len(segment["symbols"]) << 16 | head] + [count << 16 | variant
+                                                                 for count, variant in segment["counts"]], 36)
+                files[os.path.join(folder, "expect.hex")] = hex_text(expect, 35)
+                continue
             files[os.path.join(folder, "expect.hex")] = hex_text([symbol.word for symbol in segment["symbols"]], 35)
         return files
 
@@ -276,6 +329,29 @@ class Run:
             os.makedirs(os.path.dirname(os.path.join(CASES, path)), exist_ok=True)
             with open(os.path.join(CASES, path), "w") as handle:
                 handle.write(text)
+
+
+def cut_window(symbols):
+    """Counts of delivered symbols that a later cut can leave: the last switch has been delivered."""
+    switches = [symbol.number for symbol in symbols if symbol.tuser & 4]
+    low = max(len(symbols) - CUT_WINDOW, switches[-1] + 1 if switches else 0)
+    return range(low, len(symbols) + 1)
+
+
+def continuations(variants):
+    """Variant 0 whole, then the head of every other variant up to the last symbol where any differs."""
+    words = [[symbol.word for symbol in variant] for variant in variants]
+    length = len(words[0])
+    assert all(len(variant) == length for variant in words)
+    head = max([index + 1 for variant in words[1:] for index in range(length) if variant[index] != words[0][index]],
+               default=0)
+    assert head < 1 << 16 and length < 1 << 20
+    return words[0] + [word for variant in words[1:] for word in variant[:head]], head
+
+
+def live_state(model):
+    return (model.taps, model.powers, min(model.dwell_symbols, 3), model.live_context, model.live_valid,
+            model.dwell_entry, model.taps_determined)
 
 
 def written_registers(setup):

@@ -330,6 +330,19 @@ class IkaiteEq:
         if any(index >= first_cut_sample for index in self.drop_indices):
             self.pair_drops_determined = False
 
+    # CUT BY fe_rst_n ALONE
+    # Entry k of cut_states is what the live taps hold when the flush comes after k symbols of the segment were
+    # delivered: the updates of symbols up to k - 4, and no later one.
+    def _cut_state(self):
+        return tuple(self.taps), tuple(self.powers), min(self.dwell_symbols, 3), self.taps_determined
+
+    def resume(self, state):
+        taps, powers, dwell_symbols, determined = state
+        self.taps = list(taps)
+        self.powers = list(powers)
+        self.dwell_symbols = dwell_symbols
+        self.taps_determined = determined
+
     # CONFIGURATION
     def configure(self, words):
         answers = []
@@ -476,6 +489,7 @@ class IkaiteEq:
             raise AssertionError("strobe positions out of order")
 
         self.drop_indices = []
+        self.cut_states = []
         symbols = []
         waiting = list(switches)
         for word in samples:
@@ -504,6 +518,7 @@ class IkaiteEq:
         if waiting:
             raise AssertionError(f"switch at position {waiting[0].position} not reached in the segment")
         self._commit_through(self.symbol_count - 4)
+        self.cut_states.append(self._cut_state())
         for update in self.pending:
             update.symbol.dropped = True
         self.pending = []
@@ -517,6 +532,7 @@ class IkaiteEq:
         number = self.symbol_count
         self.symbol_count += 1
         self._commit_through(number - 4)
+        self.cut_states.append(self._cut_state())
 
         tuser = 0
         if switch is not None:

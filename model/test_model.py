@@ -157,6 +157,18 @@ def test_no_save_while_valid_clear():
     assert all(model.banks[bank][0] is None for bank in range(4))
 
 
+def test_cut_state_keeps_updates_up_to_fourth_last():
+    entry = PlanEntry(1, 2, 4, True, True).encode()
+    samples = symbol_samples(30, marker_at=0)
+    whole = trained_model(entry)
+    whole.run(samples, [5 << 20])
+    for count in (4, 9, 17, 30):
+        shorter = trained_model(entry)
+        shorter.run(samples[:2 * count], [5 << 20])
+        assert whole.cut_states[count][:2] == (tuple(shorter.taps), tuple(shorter.powers))
+    assert whole.cut_states[17] != whole.cut_states[18]
+
+
 # PACKETS AND PAIRING
 def test_malformed_packet_is_counted_and_ignored():
     model = IkaiteEq()
