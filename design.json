@@ -71,7 +71,8 @@
       "+test=reset_fe",
       "+test=reset_eq",
       "+test=reset_both",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=reset_edges"
     ],
     "timescale": "1ns/1ps"
   },

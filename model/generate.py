@@ -7,10 +7,10 @@ import shutil
 import sys
 
 from ikaite_eq_model import (
-    BANKS, OP_BANK_READ, OP_BANK_WRITE, OP_PLAN_READ, OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_INIT_POWER,
+    BANKS, OP_BANK_READ, OP_BANK_WRITE, OP_PLAN_READ, OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_ID, REG_INIT_POWER,
     REG_INIT_TAP, REG_PACKETS_DROPPED, REG_PAIR_DROPS, REG_PILOT_LENGTH, REG_PILOT_PERIOD, REG_PILOT_START,
-    REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS, REG_STROBES_REPLACED, RESET_BOTH,
-    RESET_EQ, RESET_FE, RESET_INITIAL, STROBE_AFTER_KNOWN, STROBE_IDLE_MEASURE, STROBE_REPLACED, TAPS, WRITABLE, IkaiteEq, PlanEntry,
+    REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS, REG_STROBES_REPLACED, RESET_BOTH, RESET_EQ, RESET_FE,
+    RESET_INITIAL, STROBE_AFTER_KNOWN, STROBE_IDLE_MEASURE, STROBE_REPLACED, TAPS, WRITABLE, IkaiteEq, PlanEntry,
     Reference, Undetermined, pack_power_word, pack_tap_word, saturate)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -832,8 +832,43 @@ def run_mixed():
     return run
 
 
+# Each reset falls in the sample stream and is exactly as long as its minimum. After eq_rst_n the first strobe is
+# at position 0, so the testbench can place it at the first edge that honours it.
+def run_reset_edges():
+    run = Run("reset_edges", 112)
+    setup = reg_write(REG_PILOT_START, 60) + reg_write(REG_PILOT_PERIOD, 40) + reg_write(REG_PILOT_LENGTH, 12)
+    for entry, context, fresh in ((0, 20, True), (1, 21, True), (2, 22, True), (3, 23, False), (4, 24, True)):
+        setup += plan_write(entry, entry_word(context, fresh=fresh))
+    setup += context_write(23, *random_context(run.source))
+    segment = run.begin(setup=setup)
+    segment.dwell(0, run.channel(20), 120, marker_at=4)
+    run.end(segment, prefix=True)
+
+    # Contexts 20, 21, 22 and 24 only ever restart fresh, because a save after fe_rst_n alone holds taps that
+    # depend on the cut. Context 23 is restored from its words and never saved.
+    kinds = [RESET_FE, RESET_EQ, RESET_BOTH] * 8
+    for index, kind in enumerate(kinds):
+        last = index == len(kinds) - 1
+        segment = run.begin(kind, reg_read(REG_ID) + reg_read(REG_REF_AMP))
+        if kind == RESET_FE:
+            segment.symbols(run.channel(run.model.live_context), 6, markers=(1,))
+            segment.dwell(1 + index % 2, run.channel(21 + index % 2), 50, marker_at=2)
+        elif kind == RESET_EQ:
+            segment.dwell(3, run.channel(23), 50, marker_at=2)
+        else:
+            segment.dwell(4, run.channel(24), 50, marker_at=2)
+        run.end(segment, prefix=not last)
+
+    counted = [segment for segment in run.segments if segment["counts"]]
+    check(len(counted) == 8 and all(len(segment["variants"]) > 1 for segment in counted),
+          "fe_rst_n alone leaves no choice of continuations")
+    run.notes.append("continuations after fe_rst_n alone: "
+                     + " ".join(str(len(segment["variants"])) for segment in counted))
+    return run
+
+
 RUNS = [run_workload, run_training, run_switch_idle, run_switch_backlog, run_strobes, run_config,
-        run_backpressure, run_reset_fe, run_reset_eq, run_reset_both, run_mixed]
+        run_backpressure, run_reset_fe, run_reset_eq, run_reset_both, run_mixed, run_reset_edges]
 
 
 def write_trace(run, folder):

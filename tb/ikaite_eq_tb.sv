@@ -11,9 +11,13 @@ module ikaite_eq_tb;
   localparam longint FE_PS = 12500;
   localparam longint MARGIN_PS = 100;         // closest allowed clk_fe to clk_eq edge where P is decided
   localparam longint RESET_CLEAR_PS = 300;    // reset pin edges keep this far from every clock edge
-  localparam longint RESET_MIN_PS = 25000;
+  localparam longint RESET_MIN_PS = 50000;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int SWITCH_LIMIT = 8;           // edge -1 to the first product with restored taps, no backlog
+  localparam int MAX_COUNTS = 256;
+  localparam int MAX_TAIL = 256;
+  localparam int CUT_PENDING = 64;           // old symbols at most undelivered at a cut, inside the model's window
+  localparam int CUT_BACK = 8;               // samples still to come when a cut in the stream is timed
 
   // PORTS
   logic        clk_fe = 1'b0;
@@ -90,6 +94,9 @@ module ikaite_eq_tb;
   bit     measure_workload = 1'b0;
   bit     measure_switch = 1'b0;
   longint lead_ps = 0;
+  bit     first_access = 1'b0;
+  bit     cut_in_stream = 1'b0;
+  bit     exact_length = 1'b0;
 
   // ERRORS
   int errors = 0;
@@ -203,6 +210,7 @@ module ikaite_eq_tb;
   logic [35:0] answer_file [0:MAX_BYTES];
   logic [35:0] strobe_file [0:MAX_STROBES];
   logic [35:0] mode_file [0:1];
+  logic [35:0] count_file [0:MAX_COUNTS + 1];
 
   int  segment = -1;
   int  sample_count = 0;
@@ -211,7 +219,10 @@ module ikaite_eq_tb;
   int  answer_count = 0;
   int  strobe_count = 0;
   int  reset_kind = 0;
-  bit  from_first_switch = 1'b0;
+  bit  counted = 1'b0;                     // expect holds a continuation for each count of old symbols
+  int  segment_length = 0;
+  int  count_entries = 0;
+  int  continuation_head = 0;
   bit  prefix = 1'b0;
   bit  setup_writes_registers = 1'b0;
   bit  setup_open = 1'b0;                  // setup ends inside a packet
@@ -220,7 +231,6 @@ module ikaite_eq_tb;
   int  pairs_before [0:MAX_SAMPLES];       // symbols completed by samples below an index
   int  pair_count = 0;
   int  last_pair_first = -1;
-  int  first_switch_entry = 0;
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -278,9 +288,23 @@ module ikaite_eq_tb;
     load_count({base, "/strobes.hex"}, strobe_count, MAX_STROBES, strobe_file[0]);
     load_count({base, "/expect.hex"}, expect_count, MAX_SYMBOLS, expect_file[0]);
     reset_kind = int'(mode_file[1][1:0]);
-    from_first_switch = mode_file[1][4];
+    counted = mode_file[1][6];
     prefix = mode_file[1][5];
     segment = index;
+    if (mode_file[1][4])
+      fail($sformatf("segment %0d asks to skip outputs before its first switch", index));
+
+    // continuations
+    segment_length = expect_count;
+    count_entries = 0;
+    continuation_head = 0;
+    if (counted) begin
+      $readmemh({base, "/counts.hex"}, count_file);
+      load_count({base, "/counts.hex"}, count_entries, MAX_COUNTS + 1, count_file[0]);
+      count_entries--;
+      segment_length = int'(count_file[1][35:16]);
+      continuation_head = int'(count_file[1][15:0]);
+    end
 
     // pairing
     open_index = -1;
@@ -305,18 +329,6 @@ module ikaite_eq_tb;
       if (strobe_position(s) < strobe_position(s - 1))
         fail($sformatf("segment %0d strobe %0d position %0d is below the previous one", index, s, strobe_position(s)));
 
-    // first switch entry
-    first_switch_entry = expect_count;
-    if (from_first_switch) begin
-      for (int j = 0; j < expect_count; j++)
-        if (expect_file[j + 1][34]) begin
-          first_switch_entry = j;
-          break;
-        end
-    end else begin
-      first_switch_entry = 0;
-    end
-
     setup_open = (setup_count > 0 && !setup_file[setup_count][8]);
 
     // register writes in setup
@@ -332,8 +344,8 @@ module ikaite_eq_tb;
     end
 
     $display("INFO segment %0d: reset %0d, %0d samples, %0d symbols, %0d strobes, %0d setup bytes, %0d answer bytes%s%s",
-             index, reset_kind, sample_count, expect_count, strobe_count, setup_count, answer_count,
-             from_first_switch ? ", compared from the first switch" : "", prefix ? ", prefix" : "");
+             index, reset_kind, sample_count, segment_length, strobe_count, setup_count, answer_count,
+             counted ? $sformatf(", %0d counts of old symbols", count_entries) : "", prefix ? ", prefix" : "");
   endtask
 
   // SHARED STATE
@@ -384,7 +396,6 @@ module ikaite_eq_tb;
   int     outputs = 0;
   int     total_compared = 0;
   int     expect_index = 0;
-  bit     comparing = 1'b0;
   int     switches_seen = 0;
   longint last_output_edge = 0;
   longint head_appear = 0;
@@ -424,9 +435,17 @@ module ikaite_eq_tb;
   // reset tracking
   int     fe_settle = 0;
   int     eq_settle = 0;
+  int     fe_fallen = 0;                 // clk_fe edges since a reset pin fell, while it is low
+  int     eq_fallen = 0;
+  int     overrun_samples = 0;
+  int     overrun_bytes = 0;
+  longint eq_fall_ps = -1;
+  longint release_eq_edge = -1000;
 
   // SAMPLE PORT
   function automatic bit rate_allows(input longint k);
+    if (first_access && fe_settle <= 3)
+      return 1'b1;
     case (rate_mode)
       0: return 1'b1;
       1: return !((k % 20) == 6 || (k % 20) == 13 || (k % 20) == 19);
@@ -621,15 +640,27 @@ module ikaite_eq_tb;
     k = fe_index_now();
 
     // reset rules
-    if (!fe_rst_n || !eq_rst_n)
+    if (!fe_rst_n || !eq_rst_n) begin
       fe_settle = 0;
-    else if (fe_settle < 1000)
-      fe_settle++;
-    if (fe_settle <= 3 && smp_tready)
-      fail($sformatf("smp_tready high at clk_fe edge %0d, %0d edges after a reset", k, fe_settle));
+      if (fe_fallen < 1000)
+        fe_fallen++;
+    end else begin
+      fe_fallen = 0;
+      if (fe_settle < 1000)
+        fe_settle++;
+    end
+    if (smp_tready && (fe_fallen >= 3 || (fe_fallen == 0 && fe_settle <= 3)))
+      fail($sformatf("smp_tready high at clk_fe edge %0d, %0d edges after a reset pin %s", k,
+                     fe_fallen > 0 ? fe_fallen : fe_settle, fe_fallen > 0 ? "fell" : "rose"));
+    if (fe_settle == 4 && !smp_tready)
+      fail($sformatf("smp_tready low at clk_fe edge %0d, the fourth after the reset pins rose", k));
+    if (first_access && fe_settle == 4 && traffic_on && accepted < sample_count && !smp_tvalid)
+      fail($sformatf("no sample offered at clk_fe edge %0d, the first that may accept one", k));
 
-    // acceptance
-    if (smp_tvalid && smp_tready) begin
+    // Samples accepted at the two edges before the internal reset asserts are lost in the flush.
+    if (smp_tvalid && smp_tready && fe_fallen > 0) begin
+      overrun_samples++;
+    end else if (smp_tvalid && smp_tready) begin
       if (accepted >= sample_count) begin
         fail($sformatf("segment %0d: sample accepted beyond the %0d offered", segment, sample_count));
       end else begin
@@ -675,8 +706,12 @@ module ikaite_eq_tb;
     try_place(k);
 
     // next offer
-    if (!(smp_tvalid && !smp_tready)) begin
-      if (may_offer(accepted, k)) begin
+    if (!(smp_tvalid && !smp_tready) || fe_fallen > 0) begin
+      if (fe_fallen == 1) begin
+        smp_tvalid <= 1'b1;
+        smp_tdata <= $urandom;
+        smp_tuser <= 2'($urandom);
+      end else if (may_offer(accepted, k)) begin
         smp_tvalid <= 1'b1;
         smp_tdata <= sample_file[accepted + 1][31:0];
         smp_tuser <= sample_file[accepted + 1][33:32];
@@ -687,6 +722,156 @@ module ikaite_eq_tb;
       end
     end
   end
+
+  // OLD SYMBOLS AFTER fe_rst_n ALONE
+  // The count k of old symbols delivered depends on where the flush meets the FIFO and the engine. Every count in
+  // the window stays a candidate while the stream after the cut matches the old symbols up to k and then the
+  // model's continuation for k.
+  logic [34:0] old_tail [0:MAX_TAIL - 1];
+  int     old_length = 0;
+  int     cut_delivered = 0;
+  int     pairs_at_fall = 0;
+  bit     candidates_open = 1'b0;
+  int     candidate_total = 0;
+  int     candidate_count [0:MAX_COUNTS - 1];
+  int     candidate_variant [0:MAX_COUNTS - 1];
+  bit     candidate_live [0:MAX_COUNTS - 1];
+  int     candidate_seen = 0;
+  int     chosen_variant = 0;
+
+  function automatic logic [34:0] expected_word(input int variant, input int i);
+    if (variant == 0 || i >= continuation_head)
+      return expect_file[i + 1][34:0];
+    return expect_file[segment_length + (variant - 1) * continuation_head + i + 1][34:0];
+  endfunction
+
+  function automatic bit candidate_word(input int c, input int position, output logic [34:0] word);
+    int old;
+    old = candidate_count[c] - cut_delivered;
+    if (position < old) begin
+      word = old_tail[position];
+      return 1'b1;
+    end
+    if (position - old >= segment_length)
+      return 1'b0;
+    word = expected_word(candidate_variant[c], position - old);
+    return 1'b1;
+  endfunction
+
+  function automatic int first_candidate();
+    for (int c = 0; c < candidate_total; c++)
+      if (candidate_live[c])
+        return c;
+    return -1;
+  endfunction
+
+  // symbols of the new segment delivered so far
+  function automatic int delivered_now();
+    int c;
+    if (!candidates_open)
+      return expect_index;
+    c = first_candidate();
+    if (c < 0 || candidate_seen < candidate_count[c] - cut_delivered)
+      return 0;
+    return candidate_seen - (candidate_count[c] - cut_delivered);
+  endfunction
+
+  function automatic bit segment_done();
+    if (!candidates_open)
+      return expect_index >= segment_length;
+    for (int c = 0; c < candidate_total; c++)
+      if (candidate_live[c] && candidate_seen == candidate_count[c] - cut_delivered + segment_length)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic match_candidates(input logic [34:0] got);
+    logic [34:0] want, first_want;
+    int live, first_live;
+    live = 0;
+    first_live = first_candidate();
+    first_want = 'x;
+    for (int c = 0; c < candidate_total; c++) begin
+      if (!candidate_live[c])
+        continue;
+      if (!candidate_word(c, candidate_seen, want) || want !== got)
+        candidate_live[c] = 1'b0;
+      else
+        live++;
+      if (c == first_live)
+        first_want = want;
+    end
+    if (live == 0 && first_live >= 0) begin
+      mismatches++;
+      fail($sformatf({"segment %0d: output %0d after the cut matches no count of old symbols; for %0d old ",
+                      "symbols expected tuser %0d tdata %08h, got tuser %0d tdata %08h"}, segment, candidate_seen, candidate_count[first_live], first_want >> 32, first_want & 35'hFFFFFFFF,
+                     got >> 32, got & 35'hFFFFFFFF));
+    end else if (live == 0) begin
+      mismatches++;
+      fail($sformatf("segment %0d: unexpected output %0d after the cut, tuser %0d tdata %08h", segment, candidate_seen,
+                     got >> 32, got & 35'hFFFFFFFF));
+    end
+    candidate_seen++;
+    total_compared++;
+  endtask
+
+  // Keeps the undelivered symbols of the segment being cut, for the candidates of the next one.
+  task automatic save_tail();
+    resolve_candidates();
+    cut_delivered = expect_index;
+    pairs_at_fall = pairs_before[accepted];
+    old_length = segment_length - expect_index;
+    if (old_length > MAX_TAIL)
+      old_length = MAX_TAIL;
+    for (int i = 0; i < old_length; i++)
+      old_tail[i] = expected_word(chosen_variant, expect_index + i);
+  endtask
+
+  task automatic open_candidates();
+    int count;
+    candidate_total = 0;
+    candidate_seen = 0;
+    for (int e = 0; e < count_entries && candidate_total < MAX_COUNTS; e++) begin
+      count = int'(count_file[e + 2][35:16]);
+      if (count < cut_delivered || count > cut_delivered + old_length || count > pairs_at_fall)
+        continue;
+      candidate_count[candidate_total] = count;
+      candidate_variant[candidate_total] = int'(count_file[e + 2][15:0]);
+      candidate_live[candidate_total] = 1'b1;
+      candidate_total++;
+    end
+    if (candidate_total == 0)
+      fail($sformatf("segment %0d: a cut after %0d delivered and %0d accepted symbols is outside the model's counts",
+                     segment, cut_delivered, pairs_at_fall));
+    candidates_open = 1'b1;
+  endtask
+
+  task automatic resolve_candidates();
+    int c;
+    if (!candidates_open)
+      return;
+    candidates_open = 1'b0;
+    c = -1;
+    for (int d = 0; d < candidate_total && c < 0; d++)
+      if (candidate_live[d] && candidate_seen == candidate_count[d] - cut_delivered + segment_length)
+        c = d;
+    if (c < 0)
+      c = first_candidate();
+    if (c < 0)
+      return;
+    chosen_variant = candidate_variant[c];
+    expect_index = delivered_now_for(c);
+    $display("INFO segment %0d: %0d old symbols delivered in all, %0d of them after the cut", segment,
+             candidate_count[c], candidate_count[c] - cut_delivered);
+    if (!prefix && expect_index < segment_length)
+      fail($sformatf("segment %0d ended after %0d of its %0d symbols", segment, expect_index, segment_length));
+  endtask
+
+  function automatic int delivered_now_for(input int c);
+    int old;
+    old = candidate_count[c] - cut_delivered;
+    return (candidate_seen > old) ? candidate_seen - old : 0;
+  endfunction
 
   // SYMBOL PORT
   task automatic check_symbol(input logic [2:0] user, input logic [31:0] data, input longint appear);
@@ -724,7 +909,7 @@ module ikaite_eq_tb;
     end
 
     // latency learning
-    if (!from_first_switch && j < pair_count && j < MAX_SYMBOLS) begin
+    if (!counted && j < pair_count && j < MAX_SYMBOLS) begin
       longint w;
       int latency;
       w = write_ps[pair_sample[j]];
@@ -734,23 +919,21 @@ module ikaite_eq_tb;
     end
 
     // compare
-    if (!comparing && from_first_switch && user[2]) begin
-      comparing = 1'b1;
-      expect_index = first_switch_entry;
-    end
-    if (!comparing)
+    if (candidates_open) begin
+      match_candidates({user, data});
       return;
-    if (expect_index >= expect_count) begin
+    end
+    if (expect_index >= segment_length) begin
       mismatches++;
       fail($sformatf("segment %0d symbol %0d: unexpected symbol tuser %0d tdata %08h", segment, expect_index, user, data));
       expect_index++;
       return;
     end
-    if ({user, data} !== expect_file[expect_index + 1][34:0]) begin
+    if ({user, data} !== expected_word(chosen_variant, expect_index)) begin
       mismatches++;
       fail($sformatf("segment %0d symbol %0d: expected tuser %0d tdata %08h, got tuser %0d tdata %08h",
-                     segment, expect_index, expect_file[expect_index + 1][34:32], expect_file[expect_index + 1][31:0],
-                     user, data));
+                     segment, expect_index, expected_word(chosen_variant, expect_index) >> 32,
+                     expected_word(chosen_variant, expect_index) & 35'hFFFFFFFF, user, data));
     end
     expect_index++;
     total_compared++;
@@ -819,14 +1002,25 @@ module ikaite_eq_tb;
     k = eq_index_now();
 
     // reset rules
-    if (!eq_rst_n)
+    if (!eq_rst_n) begin
       eq_settle = 0;
-    else if (eq_settle < 1000)
-      eq_settle++;
-    if (!eq_rst_n && (sym_tvalid || cfg_out_tvalid))
-      fail($sformatf("sym_tvalid %0d cfg_out_tvalid %0d during eq_rst_n at edge %0d", sym_tvalid, cfg_out_tvalid, k));
-    if (eq_settle <= 3 && cfg_in_tready)
-      fail($sformatf("cfg_in_tready high at clk_eq edge %0d, %0d edges after eq_rst_n", k, eq_settle));
+      if (eq_fallen < 1000)
+        eq_fallen++;
+    end else begin
+      eq_fallen = 0;
+      if (eq_settle < 1000)
+        eq_settle++;
+    end
+    if (eq_fallen >= 3 && (sym_tvalid || cfg_out_tvalid))
+      fail($sformatf("sym_tvalid %0d cfg_out_tvalid %0d at edge %0d, %0d edges into eq_rst_n", sym_tvalid,
+                     cfg_out_tvalid, k, eq_fallen));
+    if (cfg_in_tready && (eq_fallen >= 3 || (eq_fallen == 0 && eq_settle <= 3)))
+      fail($sformatf("cfg_in_tready high at clk_eq edge %0d, %0d edges after eq_rst_n %s", k,
+                     eq_fallen > 0 ? eq_fallen : eq_settle, eq_fallen > 0 ? "fell" : "rose"));
+    if (eq_settle == 4 && !cfg_in_tready)
+      fail($sformatf("cfg_in_tready low at clk_eq edge %0d, the fourth after eq_rst_n rose", k));
+    if (first_access && eq_settle == 4 && setup_count > 0 && !cfg_in_tvalid)
+      fail($sformatf("no configuration byte offered at clk_eq edge %0d, the first that may accept one", k));
 
     // symbol hold
     if (symbol_held && eq_settle > 0 && (!sym_tvalid || {sym_tuser, sym_tdata} !== held_symbol))
@@ -857,7 +1051,9 @@ module ikaite_eq_tb;
     held_answer = {cfg_out_tlast, cfg_out_tdata};
 
     // cfg_in acceptance
-    if (cfg_in_tvalid && cfg_in_tready) begin
+    if (cfg_in_tvalid && cfg_in_tready && eq_fallen > 0) begin
+      overrun_bytes++;
+    end else if (cfg_in_tvalid && cfg_in_tready) begin
       if (queue_head < queue_tail) begin
         queue_accept[queue_head] = k;
         if (packet_length < 16)
@@ -880,6 +1076,11 @@ module ikaite_eq_tb;
     // strobe
     dwell_strobe <= 1'b0;
     dwell_slot <= 8'($urandom);
+
+    // Strobes sampled from the first edge after eq_rst_n falls to the third after it rises must be ignored.
+    if ((eq_settle <= 2 && (($urandom % 2) == 1 || (first_access && eq_settle == 2))) ||
+        (eq_fall_ps > eq_time(k) && eq_fall_ps < eq_time(k + 1)))
+      dwell_strobe <= 1'b1;
     if (issue_index < place_index) begin
       if (edge_minus2[issue_index] + 2 == k + 1) begin
         dwell_strobe <= 1'b1;
@@ -900,9 +1101,6 @@ module ikaite_eq_tb;
                        edge_minus2[issue_index] + 2));
         issue_index++;
       end
-    end else if (eq_settle <= 1 && ($urandom % 2) == 1) begin
-      // Strobes sampled in reset or in the first two cycles after it must be ignored.
-      dwell_strobe <= 1'b1;
     end
 
     // sym_tready
@@ -921,9 +1119,19 @@ module ikaite_eq_tb;
       cfg_out_tready <= 1'b1;
     end
 
+    // both readies toggle in the first cycles after a release
+    if (first_access && k + 1 >= release_eq_edge && k + 1 < release_eq_edge + 8) begin
+      sym_tready <= ~sym_tready;
+      cfg_out_tready <= ~cfg_out_tready;
+    end
+
     // cfg_in drive
-    if (!(cfg_in_tvalid && !cfg_in_tready)) begin
-      if (queue_head < queue_tail && queue_start[queue_head] <= k + 1 &&
+    if (!(cfg_in_tvalid && !cfg_in_tready) || eq_fallen > 0) begin
+      if (eq_fallen == 1) begin
+        cfg_in_tvalid <= 1'b1;
+        cfg_in_tdata <= 8'($urandom);
+        cfg_in_tlast <= 1'b0;
+      end else if (queue_head < queue_tail && queue_start[queue_head] <= k + 1 &&
           !(cfg_in_gaps && queue_gaps[queue_head] && ($urandom % 4) == 0)) begin
         cfg_in_tvalid <= 1'b1;
         cfg_in_tdata <= queue_byte[queue_head];
@@ -1166,7 +1374,8 @@ module ikaite_eq_tb;
     outputs = 0;
     switches_seen = 0;
     expect_index = 0;
-    comparing = !from_first_switch;
+    chosen_variant = 0;
+    candidates_open = 1'b0;
     full_seen = 1'b0;
     probe_ready = 1'b0;
 
@@ -1186,15 +1395,40 @@ module ikaite_eq_tb;
 
   task automatic apply_reset(input int kind, input longint assert_ps, input longint length_ps, input int index);
     longint t_assert, t_release;
-    t_assert = clear_of_edges(assert_ps);
-    t_release = clear_of_edges(t_assert + length_ps);
+    if (exact_length) begin
+      t_assert = assert_ps;
+      while (edge_distance(t_assert) < RESET_CLEAR_PS || edge_distance(t_assert + length_ps) < RESET_CLEAR_PS)
+        t_assert += 50;
+      t_release = t_assert + length_ps;
+    end else begin
+      t_assert = clear_of_edges(assert_ps);
+      t_release = clear_of_edges(t_assert + length_ps);
+    end
+    eq_fall_ps = kind[1] ? t_assert : -1;
     wait_until_ps(t_assert);
     if (kind[0])
       fe_rst_n = 1'b0;
     if (kind[1])
       eq_rst_n = 1'b0;
     $display("INFO segment %0d cut with %0d samples queued", segment, accepted - 2 * outputs);
-    begin_segment(index);
+
+    // Symbols and answers at the two clk_eq edges before the internal reset asserts belong to the cut segment.
+    // After fe_rst_n alone, the old symbols still in the engine come out ahead of the new segment's.
+    if (kind == 1) begin
+      save_tail();
+      begin_segment(index);
+      if (counted)
+        open_candidates();
+    end else begin
+      repeat (3) @(posedge clk_eq);
+      resolve_candidates();
+      begin_segment(index);
+      if (counted)
+        fail($sformatf("segment %0d has continuations but follows eq_rst_n", index));
+    end
+    release_eq_edge = eq_at_or_after(t_release);
+    if (first_access && kind[1])
+      place_first_strobe();
     wait_until_ps(t_release);
     fe_rst_n = 1'b1;
     eq_rst_n = 1'b1;
@@ -1220,9 +1454,10 @@ module ikaite_eq_tb;
     end
 
     // traffic
-    while (!(accepted == sample_count && issue_index == strobe_count && queue_head == queue_tail &&
-             answer_head == answer_tail && probes_done &&
-             (prefix ? switches_seen >= effective_placed : expect_index >= expect_count)))
+    while (!((accepted == sample_count || (cut_in_stream && prefix && accepted + CUT_BACK >= sample_count)) &&
+             issue_index == strobe_count && queue_head == queue_tail && answer_head == answer_tail && probes_done &&
+             (prefix ? switches_seen >= effective_placed && pairs_before[accepted] - delivered_now() <= CUT_PENDING
+                     : segment_done())))
       @(posedge clk_eq);
     if (!prefix)
       wait_eq_cycles(64);
@@ -1231,6 +1466,8 @@ module ikaite_eq_tb;
   endtask
 
   function automatic longint reset_length(input int index);
+    if (exact_length)
+      return RESET_MIN_PS;
     if (test_name == "reset_fe" || test_name == "reset_eq" || test_name == "reset_both")
       return (index % 3 == 2) ? RESET_MIN_PS + 40000 : RESET_MIN_PS;
     return RESET_MIN_PS + 15000;
@@ -1248,6 +1485,29 @@ module ikaite_eq_tb;
     end
     return now_ps() + 1000 + longint'(int'($urandom % 20000));
   endfunction
+
+  // RESETS IN THE STREAM
+  // The cut falls at a different offset from the acceptance of one of the last samples in every segment, in
+  // steps shorter than a clk_eq period over three clk_fe periods, so each reset kind meets every cycle of that
+  // sample's write, pointer synchronization and read.
+  task automatic stream_cut_start(input int index, output longint t);
+    int reference;
+    reference = accepted;
+    wait (accepted > reference);
+    t = fe_time(accept_edge[reference]) + 1000 + longint'((index - 1) / 3) * 5100 + longint'((index - 1) % 3) * 1700;
+    $display("INFO cut %0d ps after sample %0d was accepted", t - fe_time(accept_edge[reference]), reference);
+  endtask
+
+  // A strobe at position 0 goes at the first clk_eq edge that honours it, the fourth after the release.
+  task automatic place_first_strobe();
+    if (strobe_count == 0 || strobe_position(0) != 0 || strobe_replaced(0))
+      return;
+    edge_minus2[0] = release_eq_edge + 1;
+    place_index = 1;
+    effective_placed = 1;
+    last_effective_e0 = release_eq_edge + 3;
+    last_effective_position = 0;
+  endtask
 
   // FIGURES
   bit     steady_found = 1'b0;
@@ -1386,6 +1646,11 @@ module ikaite_eq_tb;
         cfg_out_slow = 1'b1;
         cfg_in_gaps = 1'b1;
       end
+      "reset_edges": begin
+        first_access = 1'b1;
+        cut_in_stream = 1'b1;
+        exact_length = 1'b1;
+      end
       default: ;
     endcase
     $display("INFO test %s, clk_eq %0d ps, clk_fe %0d ps, seed %0d", test_name, eq_ps, FE_PS, seed);
@@ -1413,9 +1678,10 @@ module ikaite_eq_tb;
     while (file_exists($sformatf("tests/cases/%s/seg%0d/mode.hex", test_name, index))) begin
       int kind;
       longint assert_ps;
-      assert_ps = reset_start(index);
-      if (prefix && expect_index < first_switch_entry)
-        $display("INFO segment %0d cut before its first compared symbol", segment);
+      if (cut_in_stream && prefix)
+        stream_cut_start(index, assert_ps);
+      else
+        assert_ps = reset_start(index);
       begin
         logic [35:0] next_mode [0:1];
         $readmemh($sformatf("tests/cases/%s/seg%0d/mode.hex", test_name, index), next_mode);
@@ -1431,10 +1697,13 @@ module ikaite_eq_tb;
       index++;
     end
     wait_eq_cycles(200);
+    resolve_candidates();
 
     // summary
     $display("INFO %0d segments, %0d symbols compared, %0d answer bytes, %0d probes", index, total_compared,
              total_answers, probe_total);
+    $display("INFO %0d samples and %0d configuration bytes accepted after a reset pin fell", overrun_samples,
+             overrun_bytes);
     if (fill_once)
       $display("INFO FIFO held full: %0s, %0d samples queued when smp_tready fell", full_seen ? "yes" : "no", full_level);
     if (probes_on) begin
