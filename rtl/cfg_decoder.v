@@ -20,6 +20,7 @@ module cfg_decoder (
   output wire [15:0] init_gain,
   output wire [2:0]  init_tap,
   output wire [15:0] init_power,
+  output wire [3:0]  shift_floor,
   input  wire [6:0]  live_context,
   input  wire        live_valid,
   input  wire        aligned,
@@ -135,7 +136,7 @@ module cfg_decoder (
   reg  [15:0] pilot_period_reg;
   reg  [7:0]  pilot_length_reg;
   reg  [18:0] init_tap_reg;
-  reg  [15:0] init_power_reg;
+  reg  [19:0] init_power_reg;
   reg  [15:0] strobes_replaced;
   reg  [15:0] packets_dropped;
   reg  [15:0] pair_drops;
@@ -164,7 +165,7 @@ module cfg_decoder (
       pilot_period_reg   <= 16'h05c4;
       pilot_length_reg   <= 8'h24;
       init_tap_reg       <= 19'h34000;
-      init_power_reg     <= 16'h0800;
+      init_power_reg     <= 20'ha0800;
     end else begin
       case (write_address)
         8'h02: ref_amp_reg        <= write_data[14:0];
@@ -174,7 +175,7 @@ module cfg_decoder (
         8'h06: pilot_period_reg   <= write_data[15:0];
         8'h07: pilot_length_reg   <= write_data[7:0];
         8'h08: init_tap_reg       <= write_data[18:0];
-        8'h09: init_power_reg     <= write_data[15:0];
+        8'h09: init_power_reg     <= write_data[19:0];
         default: ;
       endcase
     end
@@ -188,7 +189,8 @@ module cfg_decoder (
   assign pilot_length   = pilot_length_reg;
   assign init_gain      = init_tap_reg[15:0];
   assign init_tap       = init_tap_reg[18:16];
-  assign init_power     = init_power_reg;
+  assign init_power     = init_power_reg[15:0];
+  assign shift_floor    = init_power_reg[19:16];
 
   // COUNTERS
   wire packet_drop = executing & ~packet_ok;
@@ -222,7 +224,7 @@ module cfg_decoder (
       8'h06:   read_value = {16'd0, pilot_period_reg};
       8'h07:   read_value = {24'd0, pilot_length_reg};
       8'h08:   read_value = {13'd0, init_tap_reg};
-      8'h09:   read_value = {16'd0, init_power_reg};
+      8'h09:   read_value = {12'd0, init_power_reg};
       8'h0a:   read_value = {16'd0, strobes_replaced};
       8'h0b:   read_value = {16'd0, packets_dropped};
       8'h0c:   read_value = {16'd0, pair_drops};

@@ -35,6 +35,7 @@ module eq_engine #(
   input  wire                live_train,
   input  wire [3:0]          live_step,
   input  wire [3:0]          live_avg,
+  input  wire [3:0]          shift_floor,      // least leading-one position in the step shift
   output wire                swap,
 
   input  wire [8*48-1:0]     taps,             // tap k: {Q, I} at [48k+47:48k]
@@ -126,23 +127,22 @@ module eq_engine #(
     end
   endfunction
 
+  // Leading-one position plus the step, less 8 and not below zero
   function automatic [4:0] step_shift_of;
     input [15:0] power;
     input [3:0]  step;
     integer      bit_index;
-    reg [5:0]    total;
+    reg [4:0]    total;
     begin
-      total = 6'd0;
+      total = 5'd0;
       for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
         if (power[bit_index])
-          total = bit_index[5:0];
-      total = total + {2'd0, step};
-      if (power == 16'd0)
-        step_shift_of = 5'd31;
-      else if (total < 6'd8)
+          total = bit_index[4:0];
+      total = total + {1'b0, step};
+      if (total < 5'd8)
         step_shift_of = 5'd0;
       else
-        step_shift_of = total[4:0] - 5'd8;
+        step_shift_of = total - 5'd8;
     end
   endfunction
 
@@ -336,14 +336,25 @@ module eq_engine #(
   // estimate by two edges. The previous commit to the same tap lands exactly
   // two edges before the shift is picked, at four lanes with no stall.
 
-  reg [5*8-1:0] step_shifts;
+  // Bit F is set in every estimate before the leading-one search, which then
+  // finds max(F, L(p)), with L(0) taken as 0. The floor costs one OR in front
+  // of the search, and its decoder is registered to keep it off that path.
+  reg  [15:0]    floor_bit;
+  reg  [5*8-1:0] step_shifts;
   wire [5*8-1:0] step_shifts_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      floor_bit <= 16'h0400;
+    else
+      floor_bit <= 16'd1 << shift_floor;
+  end
 
   genvar tap;
 
   generate
     for (tap = 0; tap < 8; tap = tap + 1) begin : shifts
-      assign step_shifts_next[5*tap +: 5] = step_shift_of(powers[16*tap +: 16], live_step);
+      assign step_shifts_next[5*tap +: 5] = step_shift_of(powers[16*tap +: 16] | floor_bit, live_step);
     end
   endgenerate
 

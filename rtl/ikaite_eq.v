@@ -242,6 +242,7 @@ module ikaite_eq #(
     .live_train      (live_train),
     .live_step       (live_step),
     .live_avg        (live_avg),
+    .shift_floor     (shift_floor),
     .swap            (swap),
     .taps            (taps),
     .next_taps       (next_taps),
@@ -275,6 +276,7 @@ module ikaite_eq #(
   wire [15:0]     init_gain;
   wire [2:0]      init_tap;
   wire [15:0]     init_power;
+  wire [3:0]      shift_floor;
   wire [7:0]      hold_tap;
 
   tap_file tap_store (
@@ -482,6 +484,7 @@ module ikaite_eq #(
     .init_gain        (init_gain),
     .init_tap         (init_tap),
     .init_power       (init_power),
+    .shift_floor      (shift_floor),
     .live_context     (live_context),
     .live_valid       (live_valid),
     .aligned          (aligned),
