@@ -1395,9 +1395,11 @@ module ikaite_eq_tb;
 
   task automatic apply_reset(input int kind, input longint assert_ps, input longint length_ps, input int index);
     longint t_assert, t_release;
+    // $realtime comes in whole ns here, so exact resets keep 1 ns from every edge and time their release with a
+    // delay from the fall.
     if (exact_length) begin
       t_assert = assert_ps;
-      while (edge_distance(t_assert) < RESET_CLEAR_PS || edge_distance(t_assert + length_ps) < RESET_CLEAR_PS)
+      while (edge_distance(t_assert) < 1000 || edge_distance(t_assert + length_ps) < 1000)
         t_assert += 50;
       t_release = t_assert + length_ps;
     end else begin
@@ -1410,6 +1412,14 @@ module ikaite_eq_tb;
       fe_rst_n = 1'b0;
     if (kind[1])
       eq_rst_n = 1'b0;
+    if (exact_length)
+      fork
+        begin
+          #(real'(length_ps) / 1000.0);
+          fe_rst_n = 1'b1;
+          eq_rst_n = 1'b1;
+        end
+      join_none
     $display("INFO segment %0d cut with %0d samples queued", segment, accepted - 2 * outputs);
 
     // Symbols and answers at the two clk_eq edges before the internal reset asserts belong to the cut segment.
@@ -1419,6 +1429,10 @@ module ikaite_eq_tb;
       begin_segment(index);
       if (counted)
         open_candidates();
+
+      // A STATUS read is only sure to show the flush from the eighth clk_eq edge after the pin falls.
+      if (queue_tail > 0)
+        queue_start[0] = eq_index_now() + 8;
     end else begin
       repeat (3) @(posedge clk_eq);
       resolve_candidates();
@@ -1426,10 +1440,13 @@ module ikaite_eq_tb;
       if (counted)
         fail($sformatf("segment %0d has continuations but follows eq_rst_n", index));
     end
-    release_eq_edge = eq_at_or_after(t_release);
+    if (exact_length)
+      wait (fe_rst_n && eq_rst_n);
+    else
+      wait_until_ps(t_release);
+    release_eq_edge = eq_at_or_after(now_ps());
     if (first_access && kind[1])
       place_first_strobe();
-    wait_until_ps(t_release);
     fe_rst_n = 1'b1;
     eq_rst_n = 1'b1;
     $display("INFO reset %0d from %0.3f ns to %0.3f ns", kind, real'(t_assert) / 1000.0, real'(t_release) / 1000.0);
