@@ -803,13 +803,14 @@ module ikaite_eq_tb;
     end
     if (live == 0 && first_live >= 0) begin
       mismatches++;
-      fail($sformatf({"segment %0d: output %0d after the cut matches no count of old symbols; for %0d old ",
-                      "symbols expected tuser %0d tdata %08h, got tuser %0d tdata %08h"}, segment, candidate_seen, candidate_count[first_live], first_want >> 32, first_want & 35'hFFFFFFFF,
-                     got >> 32, got & 35'hFFFFFFFF));
+      fail($sformatf("segment %0d: output %0d after the cut fits no count of old symbols (%s)", segment,
+                     candidate_seen, $sformatf("for %0d expected tuser %0d tdata %08h, got tuser %0d tdata %08h",
+                                               candidate_count[first_live], first_want[34:32], first_want[31:0],
+                                               got[34:32], got[31:0])));
     end else if (live == 0) begin
       mismatches++;
       fail($sformatf("segment %0d: unexpected output %0d after the cut, tuser %0d tdata %08h", segment, candidate_seen,
-                     got >> 32, got & 35'hFFFFFFFF));
+                     got[34:32], got[31:0]));
     end
     candidate_seen++;
     total_compared++;
