@@ -37,7 +37,8 @@ named by their ``+test`` argument.
        symbols and the updates wreck the taps. A flush between the two samples of a pair misaligns every later pair.
      - A flush clears the regressor and marks the stream unaligned. No update and no known symbol until the next SOSF
        marker, and pairs realign on ``smp_tuser[0]``.
-     - bench ``reset_fe`` and ``reset_both``
+     - bench ``reset_fe``, ``reset_both`` and ``reset_edges``, with every output after ``fe_rst_n`` alone compared
+       against the model's continuation for the count of old symbols delivered
    * - DR-4
      - high
      - ``eq_rst_n`` during a dwell resets the live context to 0, and the next strobe saves reset taps over context 0.
@@ -54,7 +55,8 @@ named by their ``+test`` argument.
        address inside the macro's setup window and a mixed address is written.
      - Registers that drive SRAM pins take a synchronous reset or none, and the enables fall only on a clock edge.
      - the floorplan check in CI (no flop with an asynchronous clear drives an SRAM pin), seen to fail on a bad
-       netlist
+       netlist; bench ``reset_edges`` (each reset at 50 ns in every clk_eq cycle of a FIFO transfer). The remaining
+       path through the access register is DR-16.
    * - DR-6
      - high
      - Bank wrappers with their own address and data registers add a cycle to every bank access, so the restored taps
@@ -128,3 +130,15 @@ named by their ``+test`` argument.
      - The interface specification states the exact counting rule (a sample counts when its write edge precedes
        clk_eq edge -2), and the bench places strobes by that rule.
      - every bench run with a strobe
+   * - DR-16
+     - high
+     - ``cfg_decoder`` presents a bank write to word 0x5A at the access register, and ``eq_rst_n`` falls just before
+       the clock edge. The decoder's address and request flops clear asynchronously inside the access register's
+       setup window, so it can capture write enable 1 with a mixed address and overwrite another context's word.
+       Recovery and removal checks cover only the release, and zero-delay simulation shows a clean edge.
+     - Every reset asserts and releases on an edge of its own clock (two-flop synchronizers without asynchronous
+       clear), so every register in the fan-in of an SRAM address, data, enable or access-mux select takes a reset
+       that asserts on a clock edge. The minimum reset length grows to 50 ns.
+     - the ``sram_fanin`` rule of the floorplan check over the whole fan-in, seen to fail on the netlist before the
+       change; bench ``reset_edges`` (each reset at exactly 50 ns, alone and together, in every clk_fe and clk_eq
+       cycle of a FIFO transfer)

@@ -125,40 +125,95 @@ static in each mode.
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-stage reset synchronizer in its own clock domain.
-Both resets also flush the sample FIFO. A flush returns both FIFO pointers to zero, discards every sample in the FIFO
-and in the regressor, and marks the stream unaligned.
+Each reset pin is sampled by two flops of its own clock, with no asynchronous clear. The internal reset asserts at
+the second rising edge of that clock after the pin falls and releases at the second rising edge after the pin rises.
+Edges below are counted from the pin change: edge 1 is the first rising edge of the named clock after it. A pin
+that changes within a flop's setup window can add one edge. In test mode the synchronizers are bypassed, so each
+reset asserts and releases asynchronously from its pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Event
+   * - Pin
      - clk_fe side
      - clk_eq side
-   * - ``fe_rst_n`` low
-     - FIFO write side and ``smp_tready`` held in reset
-     - FIFO flush: read side, regressor and alignment cleared; in-flight updates dropped
-   * - ``eq_rst_n`` low
-     - FIFO write side and ``smp_tready`` held in reset
-     - the whole core in reset, including the FIFO read side
+   * - ``fe_rst_n``
+     - FIFO write side and ``smp_tready``
+     - flush: FIFO read side, regressor and alignment cleared, in-flight updates dropped
+   * - ``eq_rst_n``
+     - FIFO write side and ``smp_tready``
+     - the whole core, including the flush
 
-A reset of ``clk_fe`` alone leaves the live taps, the live context, the configuration registers and any pending dwell
-switch as they were. Symbols already inside the engine are still delivered. A reset of ``clk_eq`` clears the live
-taps and power estimates to zero, clears the live-context valid bit, drops a pending dwell switch, empties the output
-buffer, aborts the packet being received or answered, and returns every configuration register to its reset value.
-The SRAM contents (banks and plan) are kept.
+A flush returns both FIFO pointers to zero, discards every sample in the FIFO and in the regressor, and marks the
+stream unaligned. A reset of ``clk_eq`` clears the live taps and power estimates to zero, clears the live-context
+valid bit, drops a pending dwell switch, empties the output buffer, aborts the packet being received or answered,
+and returns every configuration register to its reset value. The SRAM contents (banks and plan) are kept. A reset of
+``clk_fe`` alone keeps the live taps, the live context, the configuration registers and a pending switch.
 
-Each reset must be held low for at least 25 ns (two ``clk_fe`` periods) while both clocks run. The internal resets
-are stretched by the synchronizers, so a reset of that length clears every register, pipeline and handshake of both
-domains. The block returns to operation as follows, counted from the rising edge of the reset pin:
+Latencies at the ports
+~~~~~~~~~~~~~~~~~~~~~~
 
-* ``smp_tready`` rises no earlier than the third ``clk_fe`` edge, and no sample is accepted before.
-* ``cfg_in_tready`` rises no earlier than the third ``clk_eq`` edge after ``eq_rst_n`` rises.
-* ``sym_tvalid`` and ``cfg_out_tvalid`` stay low during ``eq_rst_n`` and until a new symbol or answer is produced.
-* A ``dwell_strobe`` is ignored while the core is in reset and in the first three ``clk_eq`` cycles after it.
+.. list-table::
+   :header-rows: 1
 
-No port accepts a transfer while the logic behind it is in reset. In test mode the reset synchronizers are bypassed,
-so the resets are controlled directly from their pins.
+   * - Port
+     - After the pin falls
+     - After the pin rises
+   * - ``smp_tready`` (either pin)
+     - can be high at clk_fe edges 1 and 2, low from edge 3
+     - low at edges 1 to 3, high at edge 4
+   * - ``cfg_in_tready`` (``eq_rst_n``)
+     - can be high at clk_eq edges 1 and 2, low from edge 3
+     - low at edges 1 to 3, high at edge 4
+   * - ``sym_tvalid``, ``cfg_out_tvalid`` (``eq_rst_n``)
+     - transfers can complete at clk_eq edges 1 and 2, low from edge 3
+     - low until a new symbol or answer is ready
+   * - ``dwell_strobe`` (``eq_rst_n``)
+     - ignored from clk_eq edge 1
+     - ignored at edges 1 to 3, honoured from edge 4
+
+"High at edge 4" means that a transfer offered there is accepted, so the first sample and the first configuration
+byte after a reset are taken at edge 4. Edge 4 after ``eq_rst_n`` rises can be edge 0 of a switch.
+
+Transfers accepted at edges 1 and 2 after a pin falls meet logic that is about to be reset. A sample accepted on
+``smp_*`` then is lost in the flush, and bytes accepted on ``cfg_in`` then belong to the packet that the reset
+aborts. A packet whose last byte is accepted at edge 1 or 2 may or may not be applied, so software does not send
+one. A strobe sampled at edge 1 or 2 has no effect. Symbols and answers delivered at edges 1 and 2 are correct
+outputs of the state before the reset.
+
+No port accepts a transfer while the logic behind it is in reset. Every ready and valid output is a register
+that the internal reset of its own clock holds clear, and that register takes its first value after the release at
+edge 3, so the first transfer is at edge 4. The strobe port register is enabled one edge after the release for the
+same reason.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 50 ns (four ``clk_fe`` periods) while both clocks run. The slower clock
+needs two edges to assert the internal reset, one more edge while it is asserted for the registers that take a
+synchronous reset (those that drive the SRAM pins), and one edge of margin for a pin that changes inside a setup
+window. A pulse of 50 ns therefore clears every register, pipeline and handshake of both domains, the FIFO
+pointers and their synchronizers included. A shorter pulse can be missed by one domain.
+
+Outputs after ``fe_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush reaches the FIFO read side at clk_eq edge 2 after ``fe_rst_n`` falls and the engine at edge 4. Every
+symbol whose second sample was registered in the regressor before the FIFO read side is cleared is still filtered
+and delivered, in order and unchanged, ahead of any symbol of the new stream. A symbol whose second sample was still
+in the FIFO is not delivered. Let k be the number of symbols of the old stream delivered in all, counted from the
+previous flush. Then:
+
+* k is at least the number of symbols delivered before the pin fell, and at most the number of pairs whose second
+  sample was accepted before the pin fell. Samples accepted at or after the fall never reach the regressor.
+* After the flush, the live taps and power estimates hold the updates of every symbol up to symbol k-4 (the fourth
+  last delivered), and no later one. Updates still in flight are dropped.
+* The dwell goes on. Its first-three-symbols rule counts the old symbols, and updates resume at the first SOSF
+  marker of the new stream.
+
+k depends on the phase of the flush against the FIFO's pointer synchronizers and on engine stalls, so it is not
+given exactly. Every later output follows from k by the rules of this document. A STATUS read whose packet ends
+before clk_eq edge 8 after the fall may still show the stream aligned.
 
 Sample stream
 -------------
@@ -588,8 +643,8 @@ The banks and the plan each have one port, shared by the dwell sequencer and the
        has been accepted.
    * - Strobe before a pending switch has loaded the live taps
      - Replaces the pending switch (see Strobes close together).
-   * - ``dwell_strobe`` during ``eq_rst_n`` or in the three cycles after it
-     - Ignored.
+   * - ``dwell_strobe`` from clk_eq edge 1 after ``eq_rst_n`` falls to edge 3 after it rises
+     - Ignored (see Resets).
 
 Output stream
 -------------

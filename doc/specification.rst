@@ -97,8 +97,9 @@ registers.
 Resets
 ------
 
-Each reset asserts asynchronously and releases through a two-stage ``reset_sync`` in its own domain. Three
-synchronized resets are derived at the top:
+Each reset asserts and releases on an edge of its own clock. A ``reset_sync`` samples the pin with two flops that
+have no asynchronous clear, so its output falls at the second edge after the pin falls and rises at the second edge
+after it rises. Three synchronized resets are derived at the top:
 
 .. list-table::
    :header-rows: 1
@@ -114,20 +115,23 @@ synchronized resets are derived at the top:
    * - ``flush_n_s``
      - clk_eq
      - ``fe_rst_n`` and ``eq_rst_n``
-     - FIFO read side, regressor, alignment, updates in flight
+     - FIFO read side, and through ``flush_sync`` two edges later the regressor, alignment and updates in flight
    * - ``eq_rst_n_s``
      - clk_eq
      - ``eq_rst_n``
      - the rest of the core
 
-Either reset therefore empties the FIFO on both sides, and both pointers return to zero together. Registers that
-drive SRAM pins take a synchronous reset or none, and the memory enables fall only on a clock edge. An asynchronous
-clear would otherwise change an address inside the macro's setup window and write a wrong word.
+Either reset therefore empties the FIFO on both sides, and both pointers return to zero together. The synchronized
+resets still drive asynchronous clears inside the block, but they change only just after a clock edge, so no clear
+reaches a register in the fan-in of an SRAM address, data, enable or access-mux select inside its setup window.
+Registers that drive SRAM pins take a synchronous reset or none, and the memory enables fall only on a clock edge.
 
-The minimum reset length of 25 ns (two ``clk_fe`` periods) is set by the synchronous resets of the SRAM-facing
-registers in the ``clk_fe`` domain, which need one clock edge while the synchronizer output is low. The
-synchronizers stretch every internal reset to at least two edges of its own clock after the pin rises, so a pulse of
-that length clears both domains whatever its phase. In test mode the synchronizers are bypassed.
+The minimum reset length is 50 ns (four ``clk_fe`` periods). The ``clk_fe`` synchronizer needs two edges to assert,
+the synchronous resets of the SRAM-facing registers need one edge while it is asserted, and one edge is kept for a
+pin that changes inside a flop's setup window. With both clocks running, a pulse of that length clears both domains
+whatever its phase. Transfers at the two edges before a synchronizer output falls are taken by logic that is then
+reset, and the interface specification gives what becomes of them. In test mode the synchronizers are bypassed and
+the resets come straight from the pins, asynchronously.
 
 Memories
 --------
