@@ -139,6 +139,6 @@ named by their ``+test`` argument.
      - Every reset asserts and releases on an edge of its own clock (two-flop synchronizers without asynchronous
        clear), so every register in the fan-in of an SRAM address, data, enable or access-mux select takes a reset
        that asserts on a clock edge. The minimum reset length grows to 50 ns.
-     - the ``sram_fanin`` rule of the floorplan check over the whole fan-in, seen to fail on the netlist before the
-       change; bench ``reset_edges`` (each reset at exactly 50 ns, alone and together, in every clk_fe and clk_eq
+     - the ``sram_fanin`` rule of the floorplan check, a structural rule over the whole fan-in; bench
+       ``reset_edges`` (each reset at exactly 50 ns, alone and together, in every clk_fe and clk_eq
        cycle of a FIFO transfer)
