@@ -277,6 +277,7 @@ module ikaite_eq #(
   wire [15:0]     init_gain;
   wire [2:0]      init_tap;
   wire [15:0]     init_power;
+  wire [3:0]      shift_floor;
   wire [7:0]      hold_tap;
 
   tap_file tap_store (
