@@ -345,7 +345,51 @@ def run_training():
     run.notes.append(f"MSE first 16 SOSF symbols {first:.1f} dB, last pilot field {last:.1f} dB, "
                      f"gain {first - last:.1f} dB")
     check(first - last >= 10, "training does not converge by 10 dB")
+    restore_low_power(run)
     return run
+
+
+# Bank words written with power estimates of 0 and 1 are restored with training on. The floor F keeps the first
+# updates bounded, so both dwells must converge.
+LOW_POWER_PILOTS = (300, 150, 36)
+LOW_POWER_BOUND_DB = -24.0
+
+
+def low_power_setup(floor):
+    start, period, length = LOW_POWER_PILOTS
+    taps = [(0, 0)] * TAPS
+    taps[3] = (0x400000, 0)
+    setup = (reg_write(REG_PILOT_START, start) + reg_write(REG_PILOT_PERIOD, period)
+             + reg_write(REG_PILOT_LENGTH, length) + reg_write(REG_INIT_POWER, floor << 16 | 0x0800))
+    for entry, context, power in ((1, 20, 0), (2, 21, 1)):
+        setup += plan_write(entry, entry_word(context)) + context_write(context, taps, [power] * TAPS)
+    return setup
+
+
+def dwell_field(dwell, first, length):
+    """Symbols of a dwell with SOSF counts first to first + length - 1."""
+    start = next(index for index, symbol in enumerate(dwell) if symbol.tuser & 2)
+    return dwell[start + first:start + first + length]
+
+
+def last_pilot_field(dwell):
+    start, period, length = LOW_POWER_PILOTS
+    count = len(dwell) - next(index for index, symbol in enumerate(dwell) if symbol.tuser & 2) - length
+    return dwell_field(dwell, start + (count - start) // period * period, length)
+
+
+def restore_low_power(run):
+    segment = run.begin(RESET_FE, low_power_setup(10))
+    for entry in (1, 2):
+        segment.dwell(entry, run.channel(3), 800, marker_at=4)
+    dwells = dwell_slices(run.end(segment))
+    for dwell, power in zip(dwells, (0, 1)):
+        field = last_pilot_field(dwell)
+        check(len(field) == LOW_POWER_PILOTS[2] and all(symbol.known for symbol in field), "last pilot field")
+        level = mse_db(field)
+        run.notes.append(f"restore with power estimates of {power}: MSE first 16 SOSF symbols "
+                         f"{mse_db(dwell_field(dwell, 0, 16)):.1f} dB, last pilot field {level:.1f} dB")
+        check(level <= LOW_POWER_BOUND_DB, f"restore with power estimates of {power} does not converge")
 
 
 def run_workload():
@@ -438,7 +482,7 @@ def run_strobes():
     segment.dwell(33, run.channel(9), 150, marker_at=4, flags=STROBE_AFTER_KNOWN, replaced_slot=30)
     check_after_known(segment, run.end(segment))
 
-    # A fresh start with zero power estimates makes its first update with the largest shift.
+    # INIT_POWER of 0 also sets the floor F to 0, so the fresh start's zero estimates give its first updates no shift.
     setup = (reg_read(REG_STROBES_REPLACED) + reg_read(REG_STATUS) + reg_read(REG_PAIR_DROPS)
              + context_read(10) + context_read(9) + reg_write(REG_INIT_POWER, 0))
     segment = run.begin(RESET_FE, setup)
@@ -502,7 +546,7 @@ def run_config():
     for address, value in ((REG_REF_AMP, 0x2D41), (REG_SOSF_SEED, source.integer(1, 0x7FFF)),
                            (REG_SCRAMBLER_INIT, source.integer(1, 0x3FFFF)), (REG_PILOT_START, 200),
                            (REG_PILOT_PERIOD, 100), (REG_PILOT_LENGTH, 16), (REG_INIT_TAP, 0x2C400),
-                           (REG_INIT_POWER, 0x0900)):
+                           (REG_INIT_POWER, 0xA0900)):
         setup += reg_write(address, value) + reg_read(address)
     setup += reg_read(REG_STATUS)
     segment = run.begin(setup=setup)
@@ -609,7 +653,7 @@ def run_reset_eq():
     for entry, context, fresh in ((0, 30, True), (1, 31, True), (2, 32, False), (3, 31, False), (4, 30, False)):
         setup += plan_write(entry, entry_word(context, fresh=fresh))
     setup += context_write(0, *random_context(run.source)) + context_write(32, *random_context(run.source))
-    setup += reg_write(REG_PILOT_START, 400) + reg_write(REG_INIT_POWER, 0x1000)
+    setup += reg_write(REG_PILOT_START, 400) + reg_write(REG_INIT_POWER, 0xA1000)
     segment = run.begin(setup=setup)
     segment.dwell(0, run.channel(30), 400, marker_at=4)
     segment.dwell(1, run.channel(31), 400, marker_at=4)
@@ -657,7 +701,7 @@ def random_setup(run, register_writes, malformed):
             (REG_SCRAMBLER_INIT, lambda: source.integer(0, 0x3FFFF)),
             (REG_REF_AMP, lambda: source.integer(0x2000, 0x3000)),
             (REG_INIT_TAP, lambda: source.integer(2, 4) << 16 | source.integer(0x3000, 0x4800)),
-            (REG_INIT_POWER, lambda: source.pick([0, source.integer(0x100, 0x2000)])),
+            (REG_INIT_POWER, lambda: 0xA0000 | source.pick([0, source.integer(0x100, 0x2000)])),
         ]
         for _ in range(source.integer(1, 4)):
             address, value = source.pick(choices)

@@ -98,6 +98,23 @@ def test_low_power_takes_the_floor():
     assert update_shift(0, 3, 0) == 0
 
 
+def test_floor_keeps_low_power_restore_converging():
+    results = {}
+    for floor in (10, 0):
+        run = generate.Run("floor", 7)
+        segment = run.begin(setup=generate.low_power_setup(floor))
+        segment.dwell(1, run.channel(3), 800, marker_at=4)
+        dwell = run.end(segment)
+        sosf = generate.dwell_field(dwell, 0, 16)
+        peak = max(max(abs(e_i), abs(e_q)) for e_i, e_q in (symbol.error for symbol in sosf))
+        results[floor] = (generate.mse_db(sosf), generate.mse_db(generate.last_pilot_field(dwell)), peak)
+
+    # With F = 0 a restored estimate of 0 gives no shift at all, so the first errors saturate.
+    assert results[10][0] < -5 and results[0][0] > results[10][0] + 10
+    assert results[0][2] == 32768 and results[10][2] < 16384
+    assert results[0][1] > results[10][1] + 4
+
+
 def test_update_shift_and_rounding():
     model = IkaiteEq()
     model.taps = [(0, 0)] * 8
