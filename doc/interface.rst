@@ -345,6 +345,11 @@ A strobe that arrives before the pending switch has loaded the live taps replace
 position and plan entry, the restore starts again, and ``STROBES_REPLACED`` counts one. The replaced strobe has no
 effect. A strobe that arrives after the load starts a new switch.
 
+The live taps are loaded when the slot of the first symbol of the new dwell starts, so a switch stays pending while
+the engine waits for that symbol's samples, even with its position already reached. A second strobe in that time
+replaces it. The updates still pending from the old dwell are dropped in either case, as Training requires, because
+the next symbol belongs to a new dwell.
+
 Timing
 ~~~~~~
 

@@ -17,6 +17,7 @@ CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 MODE_AFTER_FIRST_SWITCH = 0x10
 MODE_PREFIX = 0x20
+STROBE_DRAINED = 0x8                         # placed once the FIFO and the engine are empty
 FREE_CONTEXTS = range(0x60, 0x80)            # left to the testbench in run config
 FREE_ENTRIES = range(0xC0, 0x100)
 
@@ -491,7 +492,35 @@ def run_strobes():
     segment.dwell(34, run.channel(10), 150, marker_at=4, flags=STROBE_AFTER_KNOWN)
     check_after_known(segment, run.end(segment))
     check(run.model.strobes_replaced == 4, "replaced strobes not counted")
+    switch_while_stopped(run)
     return run
+
+
+def switch_while_stopped(run):
+    # Each dwell but the last ends on three trained known symbols whose updates are still pending when the stream
+    # stops. The testbench lets the FIFO and the engine drain before the strobes.
+    setup = reg_write(REG_INIT_POWER, 0xA0800) + reg_read(REG_STROBES_REPLACED)
+    for entry, context, fresh in ((36, 13, True), (37, 14, False), (38, 15, False), (39, 14, False)):
+        setup += plan_write(entry, entry_word(context, fresh=fresh))
+    for context in (14, 15):
+        setup += context_write(context, *random_context(run.source))
+    segment = run.begin(RESET_FE, setup)
+    segment.dwell(36, run.channel(13), 315, marker_at=4)
+    contexts = {36: 13, 37: 14, 38: 15, 39: 14}
+    for replaced, entry in ((37, 38), (36, 39), (38, 36), (39, 38), (37, 37), (None, 39)):
+        segment.dwell(entry, run.channel(contexts[entry]), 120, marker_at=4,
+                      flags=STROBE_AFTER_KNOWN | STROBE_DRAINED, replaced_slot=replaced)
+    symbols = run.end(segment)
+    check_after_known(segment, symbols)
+    for first in switch_symbols(symbols)[1:]:
+        check(all(symbol.updates and symbol.dropped for symbol in symbols[first - 3:first]),
+              "updates not pending at a stopped switch")
+    check(run.model.strobes_replaced == 9, "strobe before the first new symbol not replaced")
+
+    setup = reg_read(REG_STROBES_REPLACED) + context_read(13) + context_read(14) + context_read(15)
+    segment = run.begin(RESET_FE, setup)
+    segment.symbols(run.channel(14), 40)
+    run.end(segment)
 
 
 def run_config():

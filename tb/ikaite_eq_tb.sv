@@ -494,6 +494,51 @@ module ikaite_eq_tb;
     end
   endtask
 
+  // STOPPED-ENGINE STROBES
+  // A drained strobe waits until every symbol before its position is out and the engine has been idle for a while,
+  // so the updates of the last old symbols are still pending. A replaced one comes well after the restore reads of
+  // the strobe it replaces have finished.
+  localparam int DRAIN_CYCLES = 24;
+  int drained_pairs = 0;
+
+  // cycles between a drained strobe and the one that replaces it: 5, 9, 13, 17 and 21 in turn
+  function automatic int drained_gap();
+    return 5 + 4 * (drained_pairs % 5);
+  endfunction
+
+  function automatic bit strobe_drained(input int s);
+    if (strobe_replaced(s) && s + 1 < strobe_count)
+      return strobe_file[s + 2][31];
+    return strobe_file[s + 1][31];
+  endfunction
+
+  task automatic place_drained(input longint k);
+    int s, position;
+    longint base;
+    s = place_index;
+    position = effective_position(s);
+    if (accepted != position || outputs < pairs_before[position] || eq_index_now() < last_output_edge + DRAIN_CYCLES)
+      return;
+    base = eq_at_or_after(now_ps() + lead_ps);
+    if (strobe_floor_ps > eq_time(base))
+      base = eq_at_or_after(strobe_floor_ps);
+    edge_minus2[s] = base;
+    if (strobe_replaced(s) && s + 1 < strobe_count) begin
+      edge_minus2[s + 1] = base + drained_gap();
+      place_index = s + 2;
+      last_effective_e0 = base + drained_gap() + 2;
+      $display("INFO drained strobe %0d replaced after %0d cycles", s, drained_gap());
+      drained_pairs++;
+    end else begin
+      place_index = s + 1;
+      last_effective_e0 = base + 2;
+    end
+    effective_placed++;
+    last_effective_position = position;
+    $display("INFO drained strobe %0d at edge %0d, position %0d, engine idle since edge %0d", s, base + 2, position,
+             last_output_edge);
+  endtask
+
   // The last two old symbols, the strobe and the first new pair are timed together. The last old slot either
   // follows the previous one at once (back to back) or starts alone, predicted from the smallest write-to-slot
   // latency seen so far. Both arrangements are tried because each one reaches only some slot phases.
@@ -612,6 +657,8 @@ module ikaite_eq_tb;
       return;
     if (measure_switch && strobe_idle(place_index))
       place_idle(k);
+    else if (strobe_drained(place_index))
+      place_drained(k);
     else
       place_normal(k);
   endtask
