@@ -162,6 +162,13 @@ class Segment:
         self.strobes = []
         self.reference = Reference(dict(run.model.registers))
         self.last_known = False
+        self.packets = []
+
+    def configure(self, words, quiet):
+        """Packets sent once the samples so far are accepted. For quiet ones the testbench first stops the stream
+        and waits until the engine is empty, and resumes once they are done."""
+        self.packets.append((len(self.samples), quiet, list(words)))
+        self.reference.registers.update(register_values(words))
 
     def strobe(self, slot, flags=0, replaced_slot=None):
         position = len(self.samples)
@@ -231,7 +238,9 @@ class Run:
         return segment
 
     def end(self, segment, prefix=False):
-        symbols = self.model.run(segment.samples, segment.strobes)
+        symbols = self.model.run(segment.samples, segment.strobes,
+                                 [(position, words) for position, _, words in segment.packets])
+        segment.answers = segment.answers + self.model.traffic_answers
         mode = segment.reset | (MODE_PREFIX if prefix else 0)
         if segment.after_switch or not all(symbol.determined for symbol in symbols):
             first_switch = next(symbol.number for symbol in symbols if symbol.tuser & 4)
@@ -241,7 +250,8 @@ class Run:
         if prefix:
             copy.deepcopy(self.model).cut(symbols)
         self.segments.append({"mode": mode, "setup": segment.setup, "answers": segment.answers,
-                              "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols})
+                              "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols,
+                              "traffic": traffic_words(segment.packets)})
         self.previous = {"prefix": prefix, "symbols": symbols}
         return symbols
 
@@ -269,6 +279,8 @@ class Run:
             files[os.path.join(folder, "samples.hex")] = hex_text(segment["samples"], 34)
             files[os.path.join(folder, "strobes.hex")] = hex_text(segment["strobes"], 32)
             files[os.path.join(folder, "expect.hex")] = hex_text([symbol.word for symbol in segment["symbols"]], 35)
+            if segment["traffic"]:
+                files[os.path.join(folder, "traffic.hex")] = hex_text(segment["traffic"], 30)
         return files
 
     def write(self):
@@ -288,6 +300,22 @@ def written_registers(setup):
             packets.append(current)
             current = []
     return [packet[1] for packet in packets if packet[0] == OP_REG_WRITE and len(packet) == 6]
+
+
+def traffic_words(packets):
+    return [quiet << 29 | position << 9 | word for position, quiet, words in packets for word in words]
+
+
+def register_values(words):
+    values = {}
+    current = []
+    for word in words:
+        current.append(word & 0xFF)
+        if word >> 8:
+            if current[0] == OP_REG_WRITE and len(current) == 6 and current[1] in WRITABLE:
+                values[current[1]] = int.from_bytes(bytes(current[2:]), "big") & WRITABLE[current[1]][1]
+            current = []
+    return values
 
 
 def hex_text(words, bits):
@@ -622,7 +650,71 @@ def run_config():
     run.end(segment)
     check(run.model.packets_dropped == 1, "malformed packet after eq_rst_n not counted")
     check(segment.answers[5] == (True, 3), "pair drops not counted")
+    writes_during_traffic(run)
     return run
+
+
+def writes_during_traffic(run):
+    source = run.source
+    setup = (reg_write(REG_PILOT_START, 200) + reg_write(REG_PILOT_PERIOD, 100) + reg_write(REG_PILOT_LENGTH, 16)
+             + reg_write(REG_INIT_POWER, 0xA0800))
+    for entry, context, fresh in ((60, 50, False), (61, 51, False), (62, 52, False)):
+        setup += plan_write(entry, entry_word(context, fresh=fresh))
+    for context in (50, 51, 52):
+        setup += context_write(context, *random_context(source))
+    segment = run.begin(RESET_FE, setup)
+
+    # dwell on entry 60
+    segment.strobe(60)
+    segment.symbols(run.channel(50), 20, markers=(4,))
+    ignored = []
+    for address in (0x00, 0x01, 0x0A, 0x0B, 0x0C, 0x0D, 0x40, 0xFF):
+        ignored += reg_write(address, source.integer(0, 0xFFFFFFFF))
+    reads = reg_read(0x00) + reg_read(REG_REF_AMP) + reg_read(REG_PILOT_PERIOD) + plan_read(60) + context_read(50)
+    segment.configure(ignored + reads, quiet=False)
+    segment.symbols(run.channel(50), 30)
+
+    # memories in use: the live context and entry, and those of later switches
+    moved, moved_powers = random_context(source)
+    words = (context_write(52, moved, moved_powers) + plan_write(62, entry_word(50, step=4, avg=3))
+             + plan_write(60, entry_word(52, step=2, avg=5)) + bank_write(2, 100, source.integer(0, (1 << 64) - 1))
+             + bank_write(1, 101, 0x5555AAAA00010002) + bank_read(2, 100) + bank_read(1, 101) + plan_read(60)
+             + plan_read(62) + context_read(52) + reg_read(0x00))
+    segment.configure(words, quiet=False)
+    segment.symbols(run.channel(50), 70)
+
+    # engine-read registers between symbols
+    segment.configure(reg_write(REG_REF_AMP, 0x2600) + reg_read(REG_STATUS) + reg_read(REG_PAIR_DROPS), quiet=True)
+    segment.symbols(run.channel(50), 80)
+    segment.configure(reg_write(REG_PILOT_PERIOD, 70) + reg_write(REG_PILOT_LENGTH, 24)
+                      + reg_write(REG_SOSF_SEED, 0x1357) + reg_write(REG_SCRAMBLER_INIT, 0x2A5A5), quiet=True)
+    segment.symbols(run.channel(50), 100)
+    segment.configure(reg_write(REG_PILOT_START, 360) + reg_read(REG_PILOT_START), quiet=True)
+    segment.symbols(run.channel(50), 100)
+
+    # entry 61: new SOSF seed and scrambler start, then fresh-start values and F during data symbols
+    segment.strobe(61)
+    segment.symbols(run.channel(51), 290, markers=(6,))
+    segment.configure(reg_write(REG_INIT_TAP, 0x33800) + reg_write(REG_INIT_POWER, 0xD0C00)
+                      + reg_write(REG_REF_AMP, 0x2D41) + reg_read(REG_STATUS), quiet=True)
+    segment.symbols(run.channel(51), 60)
+    segment.configure(plan_write(63, entry_word(53, fresh=True)), quiet=False)
+    segment.symbols(run.channel(51), 20)
+
+    # the fresh start, then the entries rewritten during traffic
+    segment.dwell(63, run.channel(53), 200, marker_at=4)
+    segment.dwell(60, run.channel(52), 150, marker_at=4)
+    segment.dwell(62, run.channel(50), 150, marker_at=4)
+    segment.configure(context_read(50) + context_read(52) + context_read(53) + plan_read(60) + plan_read(62)
+                      + [word for address in range(0x0D) for word in reg_read(address)], quiet=True)
+    segment.symbols(run.channel(50), 20)
+    symbols = run.end(segment)
+
+    dwells = dwell_slices(symbols)
+    run.notes.append(f"{len(segment.packets)} packet groups during traffic, {len(segment.answers)} answer bytes, "
+                     f"MSE per dwell, SOSF symbols 8 to 47 (dB): " + " ".join(f"{mse_db(dwell[12:52]):.0f}" for dwell in dwells))
+    pilots = [index - 4 for index, symbol in enumerate(dwells[0]) if symbol.known and index >= 274]
+    check(pilots == list(range(270, 294)) + list(range(340, 384)), "pilot registers written in traffic")
 
 
 def run_backpressure():

@@ -177,9 +177,35 @@ class Reference:
         self.sosf = 0
         self.scrambler_x = 0
         self.scrambler_y = 0
+        self.armed = False
+        self.period_left = 0
+        self.length_left = 0
+        self.pilot = False
 
     def flush(self):
         self.aligned = False
+
+    # The schedule runs on two counters loaded at each field start, so a register written during traffic takes
+    # effect at the next field start. With constant registers it gives the same fields as is_pilot.
+    def _schedule(self, marker):
+        start = self.registers[REG_PILOT_START]
+        period = self.registers[REG_PILOT_PERIOD]
+        length = self.registers[REG_PILOT_LENGTH]
+        armed = self.armed and not marker
+        field_start = self.count == start or (armed and self.period_left == 0)
+        if period == 0:
+            self.pilot = False
+        elif field_start:
+            self.pilot = length != 0
+        else:
+            self.pilot = armed and self.length_left != 0
+        self.armed = armed or field_start
+        if field_start:
+            self.period_left = (period - 1) & 0xFFFF
+            self.length_left = max(0, length - 1)
+        else:
+            self.period_left = (self.period_left - 1) & 0xFFFF
+            self.length_left = max(0, self.length_left - 1)
 
     def is_pilot(self, count):
         start = self.registers[REG_PILOT_START]
@@ -189,6 +215,7 @@ class Reference:
 
     def next_symbol(self, marker):
         """Returns (known, first SOSF symbol, reference) for the next symbol."""
+        saturated = self.aligned and not marker and self.count == COUNT_MAX
         if marker:
             self.aligned = True
             self.count = 0
@@ -197,6 +224,8 @@ class Reference:
             self.count = min(COUNT_MAX, self.count + 1)
         if not self.aligned:
             return False, False, None
+        if not saturated:
+            self._schedule(marker)
 
         amplitude = self.registers[REG_REF_AMP]
         count = self.count
@@ -222,7 +251,7 @@ class Reference:
         rotation = 2 * za + zb
         self.scrambler_x = (x >> 1) | (((x ^ x >> 7) & 1) << 17)
         self.scrambler_y = (y >> 1) | (((y ^ y >> 5 ^ y >> 7 ^ y >> 10) & 1) << 17)
-        if not self.is_pilot(count):
+        if not self.pilot:
             return False, False, None
         pilot = [(1, 1), (-1, 1), (-1, -1), (1, -1)][rotation]
         return True, False, (pilot[0] * amplitude, pilot[1] * amplitude)
@@ -267,6 +296,7 @@ class Update:
     powers: list
     step: int
     avg: int
+    floors: tuple = None                  # values of F that the update may take, when F changed while it was pending
 
 
 @dataclass
@@ -451,6 +481,10 @@ class IkaiteEq:
             g_i = error_i * x_i + error_q * x_q
             g_q = error_q * x_i - error_i * x_q
             shift = update_shift(power, update.step, floor)
+            if update.floors and len({update_shift(power, update.step, value) for value in update.floors}) > 1:
+                raise Undetermined(f"update of symbol {update.symbol.number} depends on when F was written")
+            if update.floors:
+                shift = update_shift(power, update.step, update.floors[0])
             taps.append((saturate(w_i + rounded_shift(g_i, shift), 24),
                          saturate(w_q + rounded_shift(g_q, shift), 24)))
             powers.append(power + ((sample_power_value - power) >> update.avg))
@@ -462,8 +496,28 @@ class IkaiteEq:
             self._commit(self.pending.pop(0))
 
     # SAMPLES AND SYMBOLS
-    def run(self, samples, strobes):
+    # PACKETS DURING TRAFFIC
+    def _traffic(self, words):
+        """Applies packets between two symbols, with the symbols before them all filtered."""
+        floor = self.registers[REG_INIT_POWER] >> 16 & 0xF
+        self.traffic_answers += self.configure(words)
+        new_floor = self.registers[REG_INIT_POWER] >> 16 & 0xF
+        if new_floor == floor:
+            return
+
+        # An update takes F while its products are formed, in the slots of its symbol's second and third
+        # successors. The one whose products straddle the write may take either value, tap by tap.
+        for update in self.pending:
+            age = self.symbol_count - update.symbol.number
+            if update.floors is None and age >= 4:
+                update.floors = (floor,)
+            elif update.floors is None and age == 3:
+                update.floors = (floor, new_floor)
+
+    def run(self, samples, strobes, packets=()):
         """Feeds one segment's samples and strobes; returns the output symbols."""
+        self.traffic_answers = []
+        packets = list(packets)
         switches = []
         for word in strobes:
             flags = word >> 28 & 0xF
@@ -479,6 +533,8 @@ class IkaiteEq:
         symbols = []
         waiting = list(switches)
         for word in samples:
+            while packets and packets[0][0] == self.sample_count:
+                self._traffic(packets.pop(0)[1])
             index = self.sample_count
             self.sample_count += 1
             tuser = word >> 32 & 3
@@ -503,6 +559,8 @@ class IkaiteEq:
 
         if waiting:
             raise AssertionError(f"switch at position {waiting[0].position} not reached in the segment")
+        if packets:
+            raise AssertionError(f"packets at position {packets[0][0]} not reached in the segment")
         self._commit_through(self.symbol_count - 4)
         for update in self.pending:
             update.symbol.dropped = True

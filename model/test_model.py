@@ -81,6 +81,21 @@ def test_sosf_sequence_start():
                       (True, False, (100, -100))]
 
 
+def test_pilot_registers_take_effect_at_the_next_field_start():
+    registers = {REG_REF_AMP: 100, REG_SOSF_SEED: 0x4A3B, REG_SCRAMBLER_INIT: 1, REG_PILOT_START: 10,
+                 REG_PILOT_PERIOD: 20, REG_PILOT_LENGTH: 4}
+    reference = Reference(registers)
+    pilots = []
+    for count in range(80):
+        if count == 25:
+            registers[REG_PILOT_PERIOD] = 30
+            registers[REG_PILOT_LENGTH] = 2
+        reference.next_symbol(count == 0)
+        if reference.pilot:
+            pilots.append(count)
+    assert pilots == [10, 11, 12, 13, 30, 31, 60, 61]
+
+
 # UPDATE
 def test_low_power_takes_the_floor():
     window = [(2047, -2048)] * 8

@@ -254,6 +254,64 @@ module ikaite_eq_tb;
     return strobe_position(s);
   endfunction
 
+  // PACKETS DURING TRAFFIC
+  // traffic.hex holds packets sent once the samples before a position are accepted: {quiet, position, last, byte}.
+  // A quiet group stops the stream at its position until the engine is empty and the group is done.
+  logic [35:0] inline_file [0:MAX_BYTES];
+  int  inline_count = 0;
+  int  inline_next = 0;                    // first byte of the next group
+  int  inline_end = 0;
+  bit  inline_sent = 1'b0;
+  int  inline_idle = 0;
+  int  inline_answers = 0;                 // answer bytes of all groups
+  int  answers_pushed = 0;
+
+  function automatic int inline_position(input int b);
+    return int'(inline_file[b + 1][28:9]);
+  endfunction
+
+  function automatic bit inline_quiet(input int b);
+    return inline_file[b + 1][29];
+  endfunction
+
+  function automatic bit inline_holds(input int i);
+    for (int b = inline_next; b < inline_count && inline_position(b) <= i; b++)
+      if (inline_quiet(b))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int answer_length(input logic [7:0] opcode, input int length);
+    if ((opcode == 8'h02 || opcode == 8'h04) && length == 2)
+      return 6;
+    if (opcode == 8'h06 && length == 3)
+      return 11;
+    return 0;
+  endfunction
+
+  task automatic load_inline(input string base);
+    logic [7:0] opcode;
+    int length;
+    inline_count = 0;
+    inline_next = 0;
+    inline_sent = 1'b0;
+    inline_answers = 0;
+    if (!file_exists({base, "/traffic.hex"}))
+      return;
+    $readmemh({base, "/traffic.hex"}, inline_file);
+    load_count({base, "/traffic.hex"}, inline_count, MAX_BYTES, inline_file[0]);
+    length = 0;
+    for (int b = 0; b < inline_count; b++) begin
+      if (length == 0)
+        opcode = inline_file[b + 1][7:0];
+      length++;
+      if (inline_file[b + 1][8]) begin
+        inline_answers += answer_length(opcode, length);
+        length = 0;
+      end
+    end
+  endtask
+
   task automatic load_count(input string path, output int count, input int limit, input logic [35:0] first);
     count = int'(first);
     if (count > limit) begin
@@ -442,6 +500,8 @@ module ikaite_eq_tb;
 
   function automatic bit may_offer(input int i, input longint k);
     if (!traffic_on || i >= sample_count)
+      return 1'b0;
+    if (inline_holds(i))
       return 1'b0;
     if (plan_active && i >= plan_first && i <= plan_first + 4)
       return (k + 1 == plan_edge[i - plan_first]);
@@ -653,7 +713,9 @@ module ikaite_eq_tb;
       return;
     if (!previous_switch_done(now_ps()))
       return;
-    if (probes_on && !probe_ready)
+    if (probes_on && !probe_ready && inline_count == 0)
+      return;
+    if (inline_next < inline_count && inline_position(inline_next) <= effective_position(place_index))
       return;
     if (measure_switch && strobe_idle(place_index))
       place_idle(k);
@@ -991,6 +1053,49 @@ module ikaite_eq_tb;
     end
   end
 
+  // A group goes out once its position is reached and the last switch has shown at the output, so any save is done.
+  // A quiet one also waits for the engine to empty. The group is done when every byte is taken and every answer in.
+  always @(posedge clk_eq) begin
+    int first, length;
+    logic [7:0] opcode;
+    if (!strobes_on || inline_next >= inline_count) begin
+      inline_sent = 1'b0;
+    end else if (!inline_sent) begin
+      first = inline_position(inline_next);
+      if (accepted >= first && issue_index == place_index && switches_seen >= effective_placed &&
+          (!inline_quiet(inline_next) || (accepted == first && outputs >= pairs_before[first] &&
+                                          eq_index_now() >= last_output_edge + DRAIN_CYCLES))) begin
+        inline_end = inline_next;
+        length = 0;
+        while (inline_end < inline_count && inline_position(inline_end) == first &&
+               inline_quiet(inline_end) == inline_quiet(inline_next)) begin
+          if (length == 0)
+            opcode = inline_file[inline_end + 1][7:0];
+          length++;
+          push_byte(inline_file[inline_end + 1][7:0], inline_file[inline_end + 1][8], 1'b1, 0);
+          if (inline_file[inline_end + 1][8]) begin
+            for (int b = 0; b < answer_length(opcode, length); b++) begin
+              push_answer(answer_file[answers_pushed + 1][7:0], answer_file[answers_pushed + 1][8], 1'b0);
+              answers_pushed++;
+            end
+            length = 0;
+          end
+          inline_end++;
+        end
+        inline_sent = 1'b1;
+        inline_idle = 0;
+        $display("INFO segment %0d: %0s packets at sample %0d, edge %0d", segment,
+                 inline_quiet(inline_next) ? "quiet" : "live", first, eq_index_now());
+      end
+    end else begin
+      inline_idle = (queue_head == queue_tail && answer_head == answer_tail && !answer_wait) ? inline_idle + 1 : 0;
+      if (inline_idle >= 8) begin
+        inline_next = inline_end;
+        inline_sent = 1'b0;
+      end
+    end
+  end
+
   // PACKETS
   task automatic push_byte(input logic [7:0] data, input bit last, input bit gaps, input longint start);
     queue_byte[queue_tail] = data;
@@ -1197,6 +1302,7 @@ module ikaite_eq_tb;
   // SEGMENTS
   task automatic begin_segment(input int index);
     load_segment(index);
+    load_inline($sformatf("tests/cases/%s/seg%0d", test_name, index));
     traffic_on = 1'b0;
     strobes_on = 1'b0;
     accepted = 0;
@@ -1225,7 +1331,8 @@ module ikaite_eq_tb;
     packet_length = 0;
     for (int b = 0; b < setup_count; b++)
       push_byte(setup_file[b + 1][7:0], setup_file[b + 1][8], 1'b1, 0);
-    for (int b = 0; b < answer_count; b++)
+    answers_pushed = answer_count - inline_answers;
+    for (int b = 0; b < answers_pushed; b++)
       push_answer(answer_file[b + 1][7:0], answer_file[b + 1][8], 1'b0);
     if (!setup_writes_registers)
       traffic_on = 1'b1;
@@ -1258,7 +1365,7 @@ module ikaite_eq_tb;
     strobes_on = 1'b1;
     if (probes_on && strobe_count > 0 && setup_open)
       $display("INFO segment %0d: setup ends inside a packet, so no probes", segment);
-    if (probes_on && strobe_count > 0 && !setup_open) begin
+    if (probes_on && strobe_count > 0 && !setup_open && inline_count == 0) begin
       fork
         run_probes();
       join_none
@@ -1270,6 +1377,8 @@ module ikaite_eq_tb;
     while (!(accepted == sample_count && issue_index == strobe_count && queue_head == queue_tail &&
              answer_head == answer_tail && probes_done &&
              (prefix ? switches_seen >= effective_placed : expect_index >= expect_count)))
+      @(posedge clk_eq);
+    while (inline_next < inline_count)
       @(posedge clk_eq);
     if (!prefix)
       wait_eq_cycles(64);
