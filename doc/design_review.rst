@@ -44,8 +44,8 @@ named by their ``+test`` argument.
        A dropped strobe leaves the dwell training the previous context. A fresh start takes its power word from a
        never-written SRAM word.
      - A live-context valid bit, cleared by reset and set by a completed restore, gates updates and the save. A strobe
-       before the swap replaces the pending one. A fresh start loads the configured power estimates, and a power of
-       zero gives the largest shift.
+       before the swap replaces the pending one. A fresh start loads the configured power estimates, and the floor F
+       (``INIT_POWER[19:16]``) bounds the step of a zero estimate (see DR-17).
      - bench ``reset_eq`` (every context reads back unchanged), ``strobes`` (two strobes 4 cycles apart, fresh start
        on an unwritten context)
    * - DR-5
@@ -128,3 +128,25 @@ named by their ``+test`` argument.
      - The interface specification states the exact counting rule (a sample counts when its write edge precedes
        clk_eq edge -2), and the bench places strobes by that rule.
      - every bench run with a strobe
+   * - DR-17
+     - high
+     - A context whose bank words hold power estimates of 0 or 1, written by BANK_WRITE or never trained, is restored
+       with training on. L(p) = 0 gives a shift of 0 at a step of 8 or less, so the first updates add the full
+       error-times-sample product and the taps saturate.
+     - The leading-one position in the step shift is floored at F = ``INIT_POWER[19:16]`` (reset value 10), set a
+       little below the lowest expected sample power. Generator writes of ``INIT_POWER`` keep F at 10, except one
+       deliberate F = 0 case.
+     - bench ``training`` (restores of power estimates 0 and 1, each held to a bound on the last pilot field's
+       error), ``strobes`` (fresh start with F = 0), and the model test that shows the same restore far worse
+       with F = 0
+   * - DR-18
+     - medium
+     - The stream stops with trained known symbols in flight, so their updates are pending. The FIFO drains, a strobe
+       arrives with its position already reached, and a second strobe follows before any new sample. If the first
+       switch loaded the taps at once, the pending updates could land in a restored context, and the second switch
+       would save a context that filtered nothing.
+     - None in the RTL. The load waits for the slot of the first new symbol, so the second strobe replaces the
+       first and the swap drops the pending updates. The interface specification states this under Strobes close
+       together.
+     - bench ``strobes`` (five replaced pairs 5 to 21 cycles apart and one single switch, each after the engine has
+       drained, then a read-back of the saved contexts)

@@ -275,6 +275,12 @@ k < 270 (SOSF field) or k is in a pilot field::
 
     k >= PILOT_START  and  PILOT_PERIOD != 0  and  (k - PILOT_START) mod PILOT_PERIOD < PILOT_LENGTH
 
+The formula holds while the pilot registers are constant. The schedule is kept in counters, so that a write during
+traffic takes effect as follows. A field starts at the symbol with k = ``PILOT_START``, and ``PILOT_PERIOD``
+symbols after the previous field start, counted with the value read at that start. It lasts ``PILOT_LENGTH``
+symbols, as read at its start. No symbol is a pilot while ``PILOT_PERIOD`` is 0. An SOSF marker stops the schedule
+until k reaches ``PILOT_START`` again.
+
 The reference d of a known symbol is built from the amplitude A (register ``REF_AMP``).
 
 SOSF symbols (k < 270) are pi/2-BPSK. A 15-bit register r starts at ``SOSF_SEED`` on symbol 0 and advances once per
@@ -559,10 +565,54 @@ saturate at 0xFFFF and are cleared only by ``eq_rst_n``.
      - 0
      - [15:0] samples discarded by pairing
 
-Registers 0x02 to 0x09 are read by the engine while it runs, so software writes them while no symbol is in
-flight (after a reset, or with the sample stream stopped and drained). During traffic the first symbol that uses a
-new value is not defined. ``PILOT_START``, ``PILOT_PERIOD`` and ``PILOT_LENGTH`` are loaded into the pilot counters,
-so a change to them takes effect no earlier than the next pilot field or SOSF marker.
+Writes during traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+Registers 0x02 to 0x09 may be written while symbols flow. Let edge a be the ``clk_eq`` edge that accepts the last
+byte of a REG_WRITE. The register holds the new value from edge a+2 on, and a REG_READ that follows returns it.
+The engine reads each register at the slot start of a symbol, as listed below. A symbol whose slot starts at or
+before edge a+2 uses the old value, and a symbol whose slot starts at edge a+3 or later uses the new one, except
+where the table says otherwise. Slot starts can be seen at the ports, because with ``sym_tready`` high and the
+output buffer empty a symbol appears seven cycles after its slot starts. Writes to read-only registers and to
+unlisted addresses are ignored at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read by the engine
+     - First use of a new value
+   * - ``REF_AMP``
+     - at the slot start of every known symbol
+     - the first symbol whose slot starts at edge a+3 or later
+   * - ``SOSF_SEED``
+     - at the slot start of a symbol that carries an SOSF marker
+     - the first marker whose symbol starts at edge a+3 or later
+   * - ``SCRAMBLER_INIT``
+     - at the slot start of the symbol with k = 270
+     - as ``SOSF_SEED``
+   * - ``PILOT_START``
+     - compared with k at every slot start
+     - the first slot that starts at edge a+4 or later
+   * - ``PILOT_PERIOD``, ``PILOT_LENGTH``
+     - loaded into the pilot counters at each field start (see Reference), and ``PILOT_PERIOD`` = 0 is also checked
+       at every slot start
+     - the first field start whose slot starts at edge a+3 or later
+   * - ``INIT_TAP``, ``INIT_POWER[15:0]``
+     - at the load of a fresh start, at the slot start S of the new dwell's first symbol (taps 0, 2, 4 and 6) and at
+       edge S+1 (the other taps and every power estimate)
+     - every value is old for S at or before a+1 and new for S at a+3 or later. For S = a+2 each tap and estimate
+       is either old or new.
+   * - ``INIT_POWER[19:16]`` (F)
+     - by the update of symbol n while its step shifts are formed, between the slot starts of symbols n+2 and n+3
+     - the update uses the new F if the slot of symbol n+2 starts at edge a+3 or later, and the old F if the slot of
+       symbol n+3 starts at or before edge a+2. Otherwise each tap takes either value.
+
+Software that needs a change to take effect at a known symbol stops the sample stream, waits until the last symbol
+has appeared on ``sym_tdata``, writes the register and then resumes the stream. The new value then holds from the
+first symbol after the pause. Only the updates of the last four symbols before the pause may then see either value
+of F (the update of the fourth symbol before the pause takes the old F, that of the third either, the last two the
+new F).
 
 Where requests meet
 -------------------
@@ -585,9 +635,18 @@ The banks and the plan each have one port, shared by the dwell sequencer and the
    * - BANK_READ of a word of the live context
      - Returns the bank word, which holds the values of the last save, not the live taps.
    * - BANK_WRITE or PLAN_WRITE to the context or entry of a pending switch
-     - The order against the switch's own reads and writes is free. Software avoids it.
+     - The order against the switch's own reads and writes is free, word by word. Each restored word, and the plan
+       entry the strobe reads, is either entirely old or entirely new, and a word of the old context holds either
+       the saved value or the written one. Software avoids it.
+   * - PLAN_WRITE to the entry of the live dwell
+     - The live dwell keeps the settings read at its strobe. A later strobe to the entry reads the new word.
+   * - BANK_WRITE to a context that no pending switch reads or saves
+     - Only the bank changes. The next restore of that context loads the written words.
+   * - PLAN_READ or BANK_READ during traffic
+     - Returns the word stored when the access reaches the pins. A bank word changes only at a switch's save or by
+       a BANK_WRITE.
    * - REG_WRITE to a register that the engine reads, during traffic
-     - See Configuration registers: the symbol at which it takes effect is free.
+     - See Writes during traffic.
    * - Read-back while ``cfg_out_tready`` is low
      - The answer waits. ``cfg_in_tready`` stays low from the read packet's last byte until the answer's last byte
        has been accepted.
