@@ -1,10 +1,9 @@
 Design review
-=============
-
+======
 The plan was reviewed against the requirements before design work began, by reading only, for faults in normal
 operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan added
-DR-12 to DR-14. Each fault below has its failing case, the fix and the test or run that covers it. Bench runs are
-named by their ``+test`` argument.
+DR-12 to DR-14 and DR-16 to DR-18. Each fault below has its failing case, the fix and the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -37,15 +36,16 @@ named by their ``+test`` argument.
        symbols and the updates wreck the taps. A flush between the two samples of a pair misaligns every later pair.
      - A flush clears the regressor and marks the stream unaligned. No update and no known symbol until the next SOSF
        marker, and pairs realign on ``smp_tuser[0]``.
-     - bench ``reset_fe`` and ``reset_both``
+     - bench ``reset_fe``, ``reset_both`` and ``reset_edges``, with every output after ``fe_rst_n`` alone compared
+       against the model's continuation for the count of old symbols delivered
    * - DR-4
      - high
      - ``eq_rst_n`` during a dwell resets the live context to 0, and the next strobe saves reset taps over context 0.
        A dropped strobe leaves the dwell training the previous context. A fresh start takes its power word from a
        never-written SRAM word.
      - A live-context valid bit, cleared by reset and set by a completed restore, gates updates and the save. A strobe
-       before the swap replaces the pending one. A fresh start loads the configured power estimates, and a power of
-       zero gives the largest shift.
+       before the swap replaces the pending one. A fresh start loads the configured power estimates, and the floor F
+       (``INIT_POWER[19:16]``) bounds the step of a zero estimate (see DR-17).
      - bench ``reset_eq`` (every context reads back unchanged), ``strobes`` (two strobes 4 cycles apart, fresh start
        on an unwritten context)
    * - DR-5
@@ -54,7 +54,8 @@ named by their ``+test`` argument.
        address inside the macro's setup window and a mixed address is written.
      - Registers that drive SRAM pins take a synchronous reset or none, and the enables fall only on a clock edge.
      - the floorplan check in CI (no flop with an asynchronous clear drives an SRAM pin), seen to fail on a bad
-       netlist
+       netlist; bench ``reset_edges`` (each reset at 50 ns in every clk_eq cycle of a FIFO transfer). The remaining
+       path through the access register is DR-16.
    * - DR-6
      - high
      - Bank wrappers with their own address and data registers add a cycle to every bank access, so the restored taps
@@ -128,3 +129,37 @@ named by their ``+test`` argument.
      - The interface specification states the exact counting rule (a sample counts when its write edge precedes
        clk_eq edge -2), and the bench places strobes by that rule.
      - every bench run with a strobe
+   * - DR-16
+     - high
+     - ``cfg_decoder`` presents a bank write to word 0x5A at the access register, and ``eq_rst_n`` falls just before
+       the clock edge. The decoder's address and request flops clear asynchronously inside the access register's
+       setup window, so it can capture write enable 1 with a mixed address and overwrite another context's word.
+       Recovery and removal checks cover only the release, and zero-delay simulation shows a clean edge.
+     - Every reset asserts and releases on an edge of its own clock (two-flop synchronizers without asynchronous
+       clear), so every register in the fan-in of an SRAM address, data, enable or access-mux select takes a reset
+       that asserts on a clock edge. The minimum reset length grows to 50 ns.
+     - the ``sram_fanin`` rule of the floorplan check, a structural rule over the whole fan-in; bench
+       ``reset_edges`` (each reset at exactly 50 ns, alone and together, in every clk_fe and clk_eq
+       cycle of a FIFO transfer)
+   * - DR-17
+     - high
+     - A context whose bank words hold power estimates of 0 or 1, written by BANK_WRITE or never trained, is restored
+       with training on. L(p) = 0 gives a shift of 0 at a step of 8 or less, so the first updates add the full
+       error-times-sample product and the taps saturate.
+     - The leading-one position in the step shift is floored at F = ``INIT_POWER[19:16]`` (reset value 10), set a
+       little below the lowest expected sample power. Generator writes of ``INIT_POWER`` keep F at 10, except one
+       deliberate F = 0 case.
+     - bench ``training`` (restores of power estimates 0 and 1, each held to a bound on the last pilot field's
+       error), ``strobes`` (fresh start with F = 0), and the model test that shows the same restore far worse
+       with F = 0
+   * - DR-18
+     - medium
+     - The stream stops with trained known symbols in flight, so their updates are pending. The FIFO drains, a strobe
+       arrives with its position already reached, and a second strobe follows before any new sample. If the first
+       switch loaded the taps at once, the pending updates could land in a restored context, and the second switch
+       would save a context that filtered nothing.
+     - None in the RTL. The load waits for the slot of the first new symbol, so the second strobe replaces the
+       first and the swap drops the pending updates. The interface specification states this under Strobes close
+       together.
+     - bench ``strobes`` (five replaced pairs 5 to 21 cycles apart and one single switch, each after the engine has
+       drained, then a read-back of the saved contexts)

@@ -7,7 +7,7 @@ import shutil
 import sys
 
 from ikaite_eq_model import (
-    BANKS, OP_BANK_READ, OP_BANK_WRITE, OP_PLAN_READ, OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_INIT_POWER,
+    BANKS, OP_BANK_READ, OP_BANK_WRITE, OP_PLAN_READ, OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_ID, REG_INIT_POWER,
     REG_INIT_TAP, REG_PACKETS_DROPPED, REG_PAIR_DROPS, REG_PILOT_LENGTH, REG_PILOT_PERIOD, REG_PILOT_START,
     REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS, REG_STROBES_REPLACED, RESET_BOTH, RESET_EQ, RESET_FE,
     RESET_INITIAL, STROBE_AFTER_KNOWN, STROBE_IDLE_MEASURE, STROBE_REPLACED, TAPS, WRITABLE, IkaiteEq, PlanEntry,
@@ -15,8 +15,10 @@ from ikaite_eq_model import (
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
-MODE_AFTER_FIRST_SWITCH = 0x10
 MODE_PREFIX = 0x20
+MODE_COUNTED = 0x40                          # expect holds one continuation per count of delivered old symbols
+CUT_WINDOW = 72                              # old symbols at most undelivered when the testbench cuts
+STROBE_DRAINED = 0x8                         # placed once the FIFO and the engine are empty
 FREE_CONTEXTS = range(0x60, 0x80)            # left to the testbench in run config
 FREE_ENTRIES = range(0xC0, 0x100)
 
@@ -161,6 +163,13 @@ class Segment:
         self.strobes = []
         self.reference = Reference(dict(run.model.registers))
         self.last_known = False
+        self.packets = []
+
+    def configure(self, words, quiet):
+        """Packets sent once the samples so far are accepted. For quiet ones the testbench first stops the stream
+        and waits until the engine is empty, and resumes once they are done."""
+        self.packets.append((len(self.samples), quiet, list(words)))
+        self.reference.registers.update(register_values(words))
 
     def strobe(self, slot, flags=0, replaced_slot=None):
         position = len(self.samples)
@@ -224,25 +233,73 @@ class Run:
         setup = list(setup)
         answers = self.model.configure(setup)
         segment = Segment(self, reset, setup, answers)
-        # Symbols left in the engine by a cut segment come out after fe_rst_n alone and cannot be told from
-        # the new ones, so such a segment is compared from its first switch on.
         segment.after_switch = bool(self.segments) and self.previous["prefix"] and reset == RESET_FE
+        segment.branches = self.branches(reset, setup) if segment.after_switch else None
         return segment
 
+    # After fe_rst_n alone the live taps depend on how many symbols of the cut segment were delivered, so the
+    # segment is modelled once for every distinct state that a count in the window leaves.
+    def branches(self, reset, setup):
+        states = self.previous["states"]
+        branches = {}
+        for count in self.previous["window"]:
+            state = states[count]
+            if state not in branches:
+                model = copy.deepcopy(self.model)
+                model.resume(state)
+                branches[state] = (model, [])
+            branches[state][1].append(count)
+        return list(branches.values())
+
     def end(self, segment, prefix=False):
-        symbols = self.model.run(segment.samples, segment.strobes)
         mode = segment.reset | (MODE_PREFIX if prefix else 0)
-        if segment.after_switch or not all(symbol.determined for symbol in symbols):
-            first_switch = next(symbol.number for symbol in symbols if symbol.tuser & 4)
-            assert all(symbol.determined for symbol in symbols[first_switch:]), "taps undetermined after the switch"
-            assert first_switch <= 8, "first switch too late in a segment compared from its first switch"
-            mode |= MODE_AFTER_FIRST_SWITCH
+        counts = []
+        if segment.branches:
+            assert not segment.packets, "traffic packets in a segment after fe_rst_n alone"
+            symbols, written = self.end_branches(segment, counts)
+            mode |= MODE_COUNTED
+        else:
+            symbols = self.model.run(segment.samples, segment.strobes,
+                                     [(position, words) for position, _, words in segment.packets])
+            segment.answers = segment.answers + self.model.traffic_answers
+            written = None
+        assert all(symbol.determined for symbol in symbols), "output depends on undetermined taps"
         if prefix:
             copy.deepcopy(self.model).cut(symbols)
         self.segments.append({"mode": mode, "setup": segment.setup, "answers": segment.answers,
-                              "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols})
-        self.previous = {"prefix": prefix, "symbols": symbols}
+                              "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols,
+                              "counts": counts, "variants": written, "traffic": traffic_words(segment.packets)})
+        self.previous = {"prefix": prefix, "symbols": symbols, "states": self.model.cut_states,
+                         "window": cut_window(symbols)}
         return symbols
+
+    def end_branches(self, segment, counts):
+        variants = []
+        outcomes = []
+        for model, branch_counts in segment.branches:
+            symbols = model.run(list(segment.samples), list(segment.strobes))
+            model.last_symbols = symbols
+            assert all(symbol.determined for symbol in symbols), "output depends on undetermined taps"
+            words = [symbol.word for symbol in symbols]
+            if words not in [variant[0] for variant in variants]:
+                variants.append((words, symbols))
+            index = [variant[0] for variant in variants].index(words)
+            counts += [(count, index) for count in branch_counts]
+            outcomes.append(model)
+        counts.sort()
+
+        # The state left behind may not depend on the count, except in bank words, which are marked.
+        kept = max(segment.branches, key=lambda branch: max(branch[1]))[0]
+        for model in outcomes:
+            assert live_state(model) == live_state(kept), "live taps depend on the count of delivered symbols"
+            for bank in range(BANKS):
+                for word in range(len(kept.banks[bank])):
+                    if model.banks[bank][word] != kept.banks[bank][word] or (bank, word) in model.undetermined_words:
+                        kept.undetermined_words.add((bank, word))
+        self.model = kept
+        kept_words = [symbol.word for symbol in kept.last_symbols]
+        symbols = next(variant[1] for variant in variants if variant[0] == kept_words)
+        return symbols, [variant[1] for variant in variants]
 
     def attempt(self, build, tries=50):
         """Builds a random segment again until the model can tell every compared output and answer."""
@@ -261,13 +318,22 @@ class Run:
         files = {}
         for number, segment in enumerate(self.segments):
             folder = os.path.join(self.name, f"seg{number}")
-            files[os.path.join(folder, "mode.hex")] = hex_text([segment["mode"]], 6)
+            files[os.path.join(folder, "mode.hex")] = hex_text([segment["mode"]], 7)
             files[os.path.join(folder, "setup.hex")] = hex_text(segment["setup"], 9)
             files[os.path.join(folder, "answers.hex")] = hex_text(
                 [last << 8 | byte for last, byte in segment["answers"]], 9)
             files[os.path.join(folder, "samples.hex")] = hex_text(segment["samples"], 34)
             files[os.path.join(folder, "strobes.hex")] = hex_text(segment["strobes"], 32)
+            if segment["counts"]:
+                expect, head = continuations(segment["variants"])
+                files[os.path.join(folder, "counts.hex")] = hex_text(
+                    [len(segment["symbols"]) << 16 | head] + [count << 16 | variant
+                                                                 for count, variant in segment["counts"]], 36)
+                files[os.path.join(folder, "expect.hex")] = hex_text(expect, 35)
+                continue
             files[os.path.join(folder, "expect.hex")] = hex_text([symbol.word for symbol in segment["symbols"]], 35)
+            if segment["traffic"]:
+                files[os.path.join(folder, "traffic.hex")] = hex_text(segment["traffic"], 30)
         return files
 
     def write(self):
@@ -276,6 +342,29 @@ class Run:
             os.makedirs(os.path.dirname(os.path.join(CASES, path)), exist_ok=True)
             with open(os.path.join(CASES, path), "w") as handle:
                 handle.write(text)
+
+
+def cut_window(symbols):
+    """Counts of delivered symbols that a later cut can leave: the last switch has been delivered."""
+    switches = [symbol.number for symbol in symbols if symbol.tuser & 4]
+    low = max(len(symbols) - CUT_WINDOW, switches[-1] + 1 if switches else 0)
+    return range(low, len(symbols) + 1)
+
+
+def continuations(variants):
+    """Variant 0 whole, then the head of every other variant up to the last symbol where any differs."""
+    words = [[symbol.word for symbol in variant] for variant in variants]
+    length = len(words[0])
+    assert all(len(variant) == length for variant in words)
+    head = max([index + 1 for variant in words[1:] for index in range(length) if variant[index] != words[0][index]],
+               default=0)
+    assert head < 1 << 16 and length < 1 << 20
+    return words[0] + [word for variant in words[1:] for word in variant[:head]], head
+
+
+def live_state(model):
+    return (model.taps, model.powers, min(model.dwell_symbols, 3), model.live_context, model.live_valid,
+            model.dwell_entry, model.taps_determined)
 
 
 def written_registers(setup):
@@ -287,6 +376,22 @@ def written_registers(setup):
             packets.append(current)
             current = []
     return [packet[1] for packet in packets if packet[0] == OP_REG_WRITE and len(packet) == 6]
+
+
+def traffic_words(packets):
+    return [quiet << 29 | position << 9 | word for position, quiet, words in packets for word in words]
+
+
+def register_values(words):
+    values = {}
+    current = []
+    for word in words:
+        current.append(word & 0xFF)
+        if word >> 8:
+            if current[0] == OP_REG_WRITE and len(current) == 6 and current[1] in WRITABLE:
+                values[current[1]] = int.from_bytes(bytes(current[2:]), "big") & WRITABLE[current[1]][1]
+            current = []
+    return values
 
 
 def hex_text(words, bits):
@@ -345,7 +450,51 @@ def run_training():
     run.notes.append(f"MSE first 16 SOSF symbols {first:.1f} dB, last pilot field {last:.1f} dB, "
                      f"gain {first - last:.1f} dB")
     check(first - last >= 10, "training does not converge by 10 dB")
+    restore_low_power(run)
     return run
+
+
+# Bank words written with power estimates of 0 and 1 are restored with training on. The floor F keeps the first
+# updates bounded, so both dwells must converge.
+LOW_POWER_PILOTS = (300, 150, 36)
+LOW_POWER_BOUND_DB = -24.0
+
+
+def low_power_setup(floor):
+    start, period, length = LOW_POWER_PILOTS
+    taps = [(0, 0)] * TAPS
+    taps[3] = (0x400000, 0)
+    setup = (reg_write(REG_PILOT_START, start) + reg_write(REG_PILOT_PERIOD, period)
+             + reg_write(REG_PILOT_LENGTH, length) + reg_write(REG_INIT_POWER, floor << 16 | 0x0800))
+    for entry, context, power in ((1, 20, 0), (2, 21, 1)):
+        setup += plan_write(entry, entry_word(context)) + context_write(context, taps, [power] * TAPS)
+    return setup
+
+
+def dwell_field(dwell, first, length):
+    """Symbols of a dwell with SOSF counts first to first + length - 1."""
+    start = next(index for index, symbol in enumerate(dwell) if symbol.tuser & 2)
+    return dwell[start + first:start + first + length]
+
+
+def last_pilot_field(dwell):
+    start, period, length = LOW_POWER_PILOTS
+    count = len(dwell) - next(index for index, symbol in enumerate(dwell) if symbol.tuser & 2) - length
+    return dwell_field(dwell, start + (count - start) // period * period, length)
+
+
+def restore_low_power(run):
+    segment = run.begin(RESET_FE, low_power_setup(10))
+    for entry in (1, 2):
+        segment.dwell(entry, run.channel(3), 800, marker_at=4)
+    dwells = dwell_slices(run.end(segment))
+    for dwell, power in zip(dwells, (0, 1)):
+        field = last_pilot_field(dwell)
+        check(len(field) == LOW_POWER_PILOTS[2] and all(symbol.known for symbol in field), "last pilot field")
+        level = mse_db(field)
+        run.notes.append(f"restore with power estimates of {power}: MSE first 16 SOSF symbols "
+                         f"{mse_db(dwell_field(dwell, 0, 16)):.1f} dB, last pilot field {level:.1f} dB")
+        check(level <= LOW_POWER_BOUND_DB, f"restore with power estimates of {power} does not converge")
 
 
 def run_workload():
@@ -438,7 +587,7 @@ def run_strobes():
     segment.dwell(33, run.channel(9), 150, marker_at=4, flags=STROBE_AFTER_KNOWN, replaced_slot=30)
     check_after_known(segment, run.end(segment))
 
-    # A fresh start with zero power estimates makes its first update with the largest shift.
+    # INIT_POWER of 0 also sets the floor F to 0, so the fresh start's zero estimates give its first updates no shift.
     setup = (reg_read(REG_STROBES_REPLACED) + reg_read(REG_STATUS) + reg_read(REG_PAIR_DROPS)
              + context_read(10) + context_read(9) + reg_write(REG_INIT_POWER, 0))
     segment = run.begin(RESET_FE, setup)
@@ -447,7 +596,35 @@ def run_strobes():
     segment.dwell(34, run.channel(10), 150, marker_at=4, flags=STROBE_AFTER_KNOWN)
     check_after_known(segment, run.end(segment))
     check(run.model.strobes_replaced == 4, "replaced strobes not counted")
+    switch_while_stopped(run)
     return run
+
+
+def switch_while_stopped(run):
+    # Each dwell but the last ends on three trained known symbols whose updates are still pending when the stream
+    # stops. The testbench lets the FIFO and the engine drain before the strobes.
+    setup = reg_write(REG_INIT_POWER, 0xA0800) + reg_read(REG_STROBES_REPLACED)
+    for entry, context, fresh in ((36, 13, True), (37, 14, False), (38, 15, False), (39, 14, False)):
+        setup += plan_write(entry, entry_word(context, fresh=fresh))
+    for context in (14, 15):
+        setup += context_write(context, *random_context(run.source))
+    segment = run.begin(RESET_FE, setup)
+    segment.dwell(36, run.channel(13), 315, marker_at=4)
+    contexts = {36: 13, 37: 14, 38: 15, 39: 14}
+    for replaced, entry in ((37, 38), (36, 39), (38, 36), (39, 38), (37, 37), (None, 39)):
+        segment.dwell(entry, run.channel(contexts[entry]), 120, marker_at=4,
+                      flags=STROBE_AFTER_KNOWN | STROBE_DRAINED, replaced_slot=replaced)
+    symbols = run.end(segment)
+    check_after_known(segment, symbols)
+    for first in switch_symbols(symbols)[1:]:
+        check(all(symbol.updates and symbol.dropped for symbol in symbols[first - 3:first]),
+              "updates not pending at a stopped switch")
+    check(run.model.strobes_replaced == 9, "strobe before the first new symbol not replaced")
+
+    setup = reg_read(REG_STROBES_REPLACED) + context_read(13) + context_read(14) + context_read(15)
+    segment = run.begin(RESET_FE, setup)
+    segment.symbols(run.channel(14), 40)
+    run.end(segment)
 
 
 def run_config():
@@ -502,7 +679,7 @@ def run_config():
     for address, value in ((REG_REF_AMP, 0x2D41), (REG_SOSF_SEED, source.integer(1, 0x7FFF)),
                            (REG_SCRAMBLER_INIT, source.integer(1, 0x3FFFF)), (REG_PILOT_START, 200),
                            (REG_PILOT_PERIOD, 100), (REG_PILOT_LENGTH, 16), (REG_INIT_TAP, 0x2C400),
-                           (REG_INIT_POWER, 0x0900)):
+                           (REG_INIT_POWER, 0xA0900)):
         setup += reg_write(address, value) + reg_read(address)
     setup += reg_read(REG_STATUS)
     segment = run.begin(setup=setup)
@@ -549,7 +726,71 @@ def run_config():
     run.end(segment)
     check(run.model.packets_dropped == 1, "malformed packet after eq_rst_n not counted")
     check(segment.answers[5] == (True, 3), "pair drops not counted")
+    writes_during_traffic(run)
     return run
+
+
+def writes_during_traffic(run):
+    source = run.source
+    setup = (reg_write(REG_PILOT_START, 200) + reg_write(REG_PILOT_PERIOD, 100) + reg_write(REG_PILOT_LENGTH, 16)
+             + reg_write(REG_INIT_POWER, 0xA0800))
+    for entry, context, fresh in ((60, 50, False), (61, 51, False), (62, 52, False)):
+        setup += plan_write(entry, entry_word(context, fresh=fresh))
+    for context in (50, 51, 52):
+        setup += context_write(context, *random_context(source))
+    segment = run.begin(RESET_FE, setup)
+
+    # dwell on entry 60
+    segment.strobe(60)
+    segment.symbols(run.channel(50), 20, markers=(4,))
+    ignored = []
+    for address in (0x00, 0x01, 0x0A, 0x0B, 0x0C, 0x0D, 0x40, 0xFF):
+        ignored += reg_write(address, source.integer(0, 0xFFFFFFFF))
+    reads = reg_read(0x00) + reg_read(REG_REF_AMP) + reg_read(REG_PILOT_PERIOD) + plan_read(60) + context_read(50)
+    segment.configure(ignored + reads, quiet=False)
+    segment.symbols(run.channel(50), 30)
+
+    # memories in use: the live context and entry, and those of later switches
+    moved, moved_powers = random_context(source)
+    words = (context_write(52, moved, moved_powers) + plan_write(62, entry_word(50, step=4, avg=3))
+             + plan_write(60, entry_word(52, step=2, avg=5)) + bank_write(2, 100, source.integer(0, (1 << 64) - 1))
+             + bank_write(1, 101, 0x5555AAAA00010002) + bank_read(2, 100) + bank_read(1, 101) + plan_read(60)
+             + plan_read(62) + context_read(52) + reg_read(0x00))
+    segment.configure(words, quiet=False)
+    segment.symbols(run.channel(50), 70)
+
+    # engine-read registers between symbols
+    segment.configure(reg_write(REG_REF_AMP, 0x2600) + reg_read(REG_STATUS) + reg_read(REG_PAIR_DROPS), quiet=True)
+    segment.symbols(run.channel(50), 80)
+    segment.configure(reg_write(REG_PILOT_PERIOD, 70) + reg_write(REG_PILOT_LENGTH, 24)
+                      + reg_write(REG_SOSF_SEED, 0x1357) + reg_write(REG_SCRAMBLER_INIT, 0x2A5A5), quiet=True)
+    segment.symbols(run.channel(50), 100)
+    segment.configure(reg_write(REG_PILOT_START, 360) + reg_read(REG_PILOT_START), quiet=True)
+    segment.symbols(run.channel(50), 100)
+
+    # entry 61: new SOSF seed and scrambler start, then fresh-start values and F during data symbols
+    segment.strobe(61)
+    segment.symbols(run.channel(51), 290, markers=(6,))
+    segment.configure(reg_write(REG_INIT_TAP, 0x33800) + reg_write(REG_INIT_POWER, 0xD0C00)
+                      + reg_write(REG_REF_AMP, 0x2D41) + reg_read(REG_STATUS), quiet=True)
+    segment.symbols(run.channel(51), 60)
+    segment.configure(plan_write(63, entry_word(53, fresh=True)), quiet=False)
+    segment.symbols(run.channel(51), 20)
+
+    # the fresh start, then the entries rewritten during traffic
+    segment.dwell(63, run.channel(53), 200, marker_at=4)
+    segment.dwell(60, run.channel(52), 150, marker_at=4)
+    segment.dwell(62, run.channel(50), 150, marker_at=4)
+    segment.configure(context_read(50) + context_read(52) + context_read(53) + plan_read(60) + plan_read(62)
+                      + [word for address in range(0x0D) for word in reg_read(address)], quiet=True)
+    segment.symbols(run.channel(50), 20)
+    symbols = run.end(segment)
+
+    dwells = dwell_slices(symbols)
+    run.notes.append(f"{len(segment.packets)} packet groups during traffic, {len(segment.answers)} answer bytes, "
+                     f"MSE per dwell, SOSF symbols 8 to 47 (dB): " + " ".join(f"{mse_db(dwell[12:52]):.0f}" for dwell in dwells))
+    pilots = [index - 4 for index, symbol in enumerate(dwells[0]) if symbol.known and index >= 274]
+    check(pilots == list(range(270, 294)) + list(range(340, 384)), "pilot registers written in traffic")
 
 
 def run_backpressure():
@@ -609,7 +850,7 @@ def run_reset_eq():
     for entry, context, fresh in ((0, 30, True), (1, 31, True), (2, 32, False), (3, 31, False), (4, 30, False)):
         setup += plan_write(entry, entry_word(context, fresh=fresh))
     setup += context_write(0, *random_context(run.source)) + context_write(32, *random_context(run.source))
-    setup += reg_write(REG_PILOT_START, 400) + reg_write(REG_INIT_POWER, 0x1000)
+    setup += reg_write(REG_PILOT_START, 400) + reg_write(REG_INIT_POWER, 0xA1000)
     segment = run.begin(setup=setup)
     segment.dwell(0, run.channel(30), 400, marker_at=4)
     segment.dwell(1, run.channel(31), 400, marker_at=4)
@@ -657,7 +898,7 @@ def random_setup(run, register_writes, malformed):
             (REG_SCRAMBLER_INIT, lambda: source.integer(0, 0x3FFFF)),
             (REG_REF_AMP, lambda: source.integer(0x2000, 0x3000)),
             (REG_INIT_TAP, lambda: source.integer(2, 4) << 16 | source.integer(0x3000, 0x4800)),
-            (REG_INIT_POWER, lambda: source.pick([0, source.integer(0x100, 0x2000)])),
+            (REG_INIT_POWER, lambda: 0xA0000 | source.pick([0, source.integer(0x100, 0x2000)])),
         ]
         for _ in range(source.integer(1, 4)):
             address, value = source.pick(choices)
@@ -756,8 +997,43 @@ def run_mixed():
     return run
 
 
+# Each reset falls in the sample stream and is exactly as long as its minimum. After eq_rst_n the first strobe is
+# at position 0, so the testbench can place it at the first edge that honours it.
+def run_reset_edges():
+    run = Run("reset_edges", 112)
+    setup = reg_write(REG_PILOT_START, 60) + reg_write(REG_PILOT_PERIOD, 40) + reg_write(REG_PILOT_LENGTH, 12)
+    for entry, context, fresh in ((0, 20, True), (1, 21, True), (2, 22, True), (3, 23, False), (4, 24, True)):
+        setup += plan_write(entry, entry_word(context, fresh=fresh))
+    setup += context_write(23, *random_context(run.source))
+    segment = run.begin(setup=setup)
+    segment.dwell(0, run.channel(20), 120, marker_at=4)
+    run.end(segment, prefix=True)
+
+    # Contexts 20, 21, 22 and 24 only ever restart fresh, because a save after fe_rst_n alone holds taps that
+    # depend on the cut. Context 23 is restored from its words and never saved.
+    kinds = [RESET_FE, RESET_EQ, RESET_BOTH] * 8
+    for index, kind in enumerate(kinds):
+        last = index == len(kinds) - 1
+        segment = run.begin(kind, reg_read(REG_ID) + reg_read(REG_REF_AMP))
+        if kind == RESET_FE:
+            segment.symbols(run.channel(run.model.live_context), 6, markers=(1,))
+            segment.dwell(1 + index % 2, run.channel(21 + index % 2), 50, marker_at=2)
+        elif kind == RESET_EQ:
+            segment.dwell(3, run.channel(23), 50, marker_at=2)
+        else:
+            segment.dwell(4, run.channel(24), 50, marker_at=2)
+        run.end(segment, prefix=not last)
+
+    counted = [segment for segment in run.segments if segment["counts"]]
+    check(len(counted) == 8 and all(len(segment["variants"]) > 1 for segment in counted),
+          "fe_rst_n alone leaves no choice of continuations")
+    run.notes.append("continuations after fe_rst_n alone: "
+                     + " ".join(str(len(segment["variants"])) for segment in counted))
+    return run
+
+
 RUNS = [run_workload, run_training, run_switch_idle, run_switch_backlog, run_strobes, run_config,
-        run_backpressure, run_reset_fe, run_reset_eq, run_reset_both, run_mixed]
+        run_backpressure, run_reset_fe, run_reset_eq, run_reset_both, run_mixed, run_reset_edges]
 
 
 def write_trace(run, folder):

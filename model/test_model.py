@@ -81,6 +81,21 @@ def test_sosf_sequence_start():
                       (True, False, (100, -100))]
 
 
+def test_pilot_registers_take_effect_at_the_next_field_start():
+    registers = {REG_REF_AMP: 100, REG_SOSF_SEED: 0x4A3B, REG_SCRAMBLER_INIT: 1, REG_PILOT_START: 10,
+                 REG_PILOT_PERIOD: 20, REG_PILOT_LENGTH: 4}
+    reference = Reference(registers)
+    pilots = []
+    for count in range(80):
+        if count == 25:
+            registers[REG_PILOT_PERIOD] = 30
+            registers[REG_PILOT_LENGTH] = 2
+        reference.next_symbol(count == 0)
+        if reference.pilot:
+            pilots.append(count)
+    assert pilots == [10, 11, 12, 13, 30, 31, 60, 61]
+
+
 # UPDATE
 def test_low_power_takes_the_floor():
     window = [(2047, -2048)] * 8
@@ -96,6 +111,23 @@ def test_low_power_takes_the_floor():
     assert update_shift(0, 12, 10) == update_shift(1, 12, 10) == 14
     assert update_shift(0x8000, 12, 10) == 19
     assert update_shift(0, 3, 0) == 0
+
+
+def test_floor_keeps_low_power_restore_converging():
+    results = {}
+    for floor in (10, 0):
+        run = generate.Run("floor", 7)
+        segment = run.begin(setup=generate.low_power_setup(floor))
+        segment.dwell(1, run.channel(3), 800, marker_at=4)
+        dwell = run.end(segment)
+        sosf = generate.dwell_field(dwell, 0, 16)
+        peak = max(max(abs(e_i), abs(e_q)) for e_i, e_q in (symbol.error for symbol in sosf))
+        results[floor] = (generate.mse_db(sosf), generate.mse_db(generate.last_pilot_field(dwell)), peak)
+
+    # With F = 0 a restored estimate of 0 gives no shift at all, so the first errors saturate.
+    assert results[10][0] < -5 and results[0][0] > results[10][0] + 10
+    assert results[0][2] == 32768 and results[10][2] < 16384
+    assert results[0][1] > results[10][1] + 4
 
 
 def test_update_shift_and_rounding():
@@ -155,6 +187,18 @@ def test_no_save_while_valid_clear():
     assert not model.live_valid
     model.run(symbol_samples(10), [5 << 20])
     assert all(model.banks[bank][0] is None for bank in range(4))
+
+
+def test_cut_state_keeps_updates_up_to_fourth_last():
+    entry = PlanEntry(1, 2, 4, True, True).encode()
+    samples = symbol_samples(30, marker_at=0)
+    whole = trained_model(entry)
+    whole.run(samples, [5 << 20])
+    for count in (4, 9, 17, 30):
+        shorter = trained_model(entry)
+        shorter.run(samples[:2 * count], [5 << 20])
+        assert whole.cut_states[count][:2] == (tuple(shorter.taps), tuple(shorter.powers))
+    assert whole.cut_states[17] != whole.cut_states[18]
 
 
 # PACKETS AND PAIRING

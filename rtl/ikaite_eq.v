@@ -86,8 +86,8 @@ module ikaite_eq #(
     .rst_n_out (eq_rst_n_s)
   );
 
-  // The flush asserts asynchronously, so the engine takes it through two more
-  // flops before using it as data.
+  // The engine sees the flush two edges after the FIFO read side. The flush
+  // already asserts on a clk_eq edge, so these flops only keep that delay.
   sync_2ff #(.WIDTH(1)) flush_sync (
     .clk   (clk_eq_root),
     .rst_n (eq_rst_n_s),
@@ -202,6 +202,7 @@ module ikaite_eq #(
   wire            live_train;
   wire [3:0]      live_step;
   wire [3:0]      live_avg;
+  wire [3:0]      shift_floor;
   wire [6:0]      live_context;
   wire            swap;
   wire [8*48-1:0] taps;
@@ -242,6 +243,7 @@ module ikaite_eq #(
     .live_train      (live_train),
     .live_step       (live_step),
     .live_avg        (live_avg),
+    .shift_floor     (shift_floor),
     .swap            (swap),
     .taps            (taps),
     .next_taps       (next_taps),
@@ -482,6 +484,7 @@ module ikaite_eq #(
     .init_gain        (init_gain),
     .init_tap         (init_tap),
     .init_power       (init_power),
+    .shift_floor      (shift_floor),
     .live_context     (live_context),
     .live_valid       (live_valid),
     .aligned          (aligned),
