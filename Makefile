@@ -22,7 +22,7 @@ SDC = $(sort $(wildcard constraints/*.sdc))
 SETUP = flow/setup.tcl
 
 .PHONY: all synth floorplan scan pdn global-place place timing-place ci ci-flow early \
-  check-floorplan check-floorplan-bad lanes picture reset-xcheck reset-xcheck-bad scan-shift clean FORCE \
+  check-floorplan check-floorplan-bad check-sram-fanin check-sram-fanin-bad lanes picture reset-xcheck reset-xcheck-bad scan-shift clean FORCE \
   stitch cts repair global-route route eco final gds timing-tree signoff own-checks
 all: timing-place check-floorplan
 
@@ -188,6 +188,8 @@ ci-flow: $(STAGES)/5_1_global.odb
 	done
 	ODB=$(STAGES)/5_1_global.odb GLOBAL=1 $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_global.log 2>&1 || { tail -30 $(LOGS)/check_floorplan_global.log; exit 1; }
 	@! grep -E '^\[ERROR|^Error' $(LOGS)/check_floorplan_global.log
+	ODB=$(STAGES)/5_1_global.odb $(OPENROAD) scripts/check_sram_fanin.tcl > $(LOGS)/check_sram_fanin_global.log 2>&1 || { tail -30 $(LOGS)/check_sram_fanin_global.log; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(LOGS)/check_sram_fanin_global.log
 
 EARLY_ODB ?= $(STAGES)/5_place.odb
 early: $(EARLY_ODB)
@@ -195,14 +197,15 @@ early: $(EARLY_ODB)
 
 # Every landing: the sign-off tool's function checks, the model's own tests,
 # the flow through global placement with its checks, the early sign-off run on
-# that database, and the floorplan check on a bad case.
+# that database, and the floorplan and SRAM fan-in checks on their bad cases.
 ci:
 	signoff run signoff/ikaite_eq.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_function
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early EARLY_ODB=$(STAGES)/5_1_global.odb
 	$(MAKE) --no-print-directory check-floorplan-bad BAD_STAGE=5_1_global
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory check-sram-fanin-bad BAD_STAGE=5_1_global
+	@echo "ci: 6 passed, 0 failed"
 
 # LAYOUT PICTURE
 # doc/images/placed.png is generated from the placed database by this target.
@@ -233,6 +236,28 @@ check-floorplan-bad: $(STAGES)/$(BAD_STAGE).odb
 	  && ! grep -qE '^\[ERROR|^Error' $(LOGS)/check_floorplan_bad.log; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -E 'FAIL' $(LOGS)/check_floorplan_bad.log
+
+# SRAM FAN-IN CHECK
+# Every clear and set in the fan-in of the SRAM pins must come from registers of
+# the same clock, with test_mode and scan_en held at 0.
+check-sram-fanin: $(STAGES)/5_place.odb
+	@mkdir -p $(LOGS)
+	ODB=$(STAGES)/5_place.odb $(OPENROAD) scripts/check_sram_fanin.tcl > $(LOGS)/check_sram_fanin.log 2>&1 || { tail -30 $(LOGS)/check_sram_fanin.log; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(LOGS)/check_sram_fanin.log
+	grep -E '^(sram_fanin|PASS sram_fanin)' $(LOGS)/check_sram_fanin.log
+
+# The bad case must fail twice: a configuration register behind bank0's address
+# register is cleared from the eq_rst_n pin, and the address register from the
+# clk_fe reset synchronizer.
+check-sram-fanin-bad: $(STAGES)/$(BAD_STAGE).odb
+	@mkdir -p $(LOGS) $(BUILD)/cases
+	ODB=$(STAGES)/$(BAD_STAGE).odb $(OPENROAD) tests/cases/sram_fanin_bad/make_bad.tcl > $(LOGS)/sram_fanin_bad_make.log 2>&1 || { tail -30 $(LOGS)/sram_fanin_bad_make.log; exit 1; }
+	if ODB=$(BUILD)/cases/sram_fanin_bad.odb $(OPENROAD) scripts/check_sram_fanin.tcl > $(LOGS)/check_sram_fanin_bad.log 2>&1 \
+	  && ! grep -qE '^\[ERROR|^Error' $(LOGS)/check_sram_fanin_bad.log; then \
+	  echo "check_sram_fanin passed a bad fan-in"; exit 1; fi
+	grep -E 'RESET_B reached from input port eq_rst_n$$' $(LOGS)/check_sram_fanin_bad.log
+	grep -E 'RESET_B driven by fe_reset_sync\.stage2.* on clk_fe, not clk_eq$$' $(LOGS)/check_sram_fanin_bad.log
+	grep -E '^FAIL sram_fanin' $(LOGS)/check_sram_fanin_bad.log
 
 # RESET AND SCAN SIMULATIONS
 # Four-state check that no control output is unknown after reset, on the RTL and
@@ -299,8 +324,10 @@ own-checks: $(FINAL).gds
 	sed -n '/^cause/,$$p' $(LOGS)/own_hold.log > $(REPORTS)/hold_9_final.rpt; tail -1 $(REPORTS)/hold_9_final.rpt; \
 	ODB=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/own_floorplan.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_floorplan.log || failed="$$failed check_floorplan"; \
 	grep -E '^(PASS|FAIL) utilization' $(LOGS)/own_floorplan.log; tail -1 $(LOGS)/own_floorplan.log; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/check_sram_fanin.tcl > $(LOGS)/own_sram_fanin.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_sram_fanin.log || failed="$$failed sram_fanin"; \
+	grep -E '^(PASS|FAIL) sram_fanin' $(LOGS)/own_sram_fanin.log || tail -1 $(LOGS)/own_sram_fanin.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: 6 passed"
+	echo "own checks: 7 passed"
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The
