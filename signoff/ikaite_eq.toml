@@ -163,3 +163,46 @@ reason = "scan flops replace the registers after synthesis and the chains are st
 what = "unread_input"
 names = ["smp_tdata[0]", "smp_tdata[1]", "smp_tdata[2]", "smp_tdata[16]", "smp_tdata[17]", "smp_tdata[18]"]
 reason = "the sample rounding (x + 8) >>> 4 of the interface specification, section Sample stream, cannot depend on the low three bits of each component, since 8 adds nothing below bit 3"
+
+# FAULTS
+# Each own check's bad case, planted in the built file that the check reads.
+[[fault]]
+name = "scan_shift_self_clear"
+build = "ODB=build/flow/stages/5_2_stitch.odb CHAINS=build/flow/reports/scan_chains.txt openroad -exit -no_init -threads 4 tests/cases/scan_bad/make_bad.tcl && mv build/flow/cases/scan_bad.odb build/flow/stages/5_2_stitch.odb"
+command = "python3 scripts/scan_shift.py build/flow/stages/5_2_stitch.odb --chains build/flow/reports/scan_chains.txt --out build/simcheck/scan_shift_fault --threads 3"
+says = "SHIFT FAIL chain 3"
+needs = ["build/flow/stages/5_2_stitch.odb", "build/flow/reports/scan_chains.txt"]
+
+[[fault]]
+name = "clock_late_register"
+build = "ODB=build/flow/stages/9_final.odb openroad -exit -no_init -threads 4 tests/cases/clock_bad/make_bad.tcl && mv build/flow/cases/clock_bad.odb build/flow/stages/9_final.odb"
+command = "python3 scripts/clock_report.py build/flow/stages/9_final.odb build/flow/stages/9_final.spef"
+says = "furthest from the mean: output_buffer.sym_tvalid"
+needs = ["build/flow/stages/9_final.odb", "build/flow/stages/9_final.spef"]
+
+[[fault]]
+name = "hold_dummy_cells"
+build = "ODB=build/flow/stages/7_repair.odb openroad -exit -no_init -threads 4 tests/cases/hold_bad/make_bad.tcl && mv build/flow/cases/hold_bad.odb build/flow/stages/7_repair.odb"
+command = "ODB=build/flow/stages/7_repair.odb openroad -exit -no_init -threads 4 scripts/hold_report.tcl"
+says = "FAIL hold buffers are"
+needs = ["build/flow/stages/7_repair.odb"]
+
+[[fault]]
+name = "reset_lost"
+patch = "tests/faults/reset_lost.patch"
+command = "scripts/reset_xcheck.sh rtl"
+says = "sym_tvalid unknown"
+
+[[fault]]
+name = "floorplan_sram_clear"
+build = "ODB=build/flow/stages/5_1_global.odb openroad -exit -no_init -threads 4 tests/cases/floorplan_bad/make_bad.tcl && mv build/flow/cases/floorplan_bad.odb build/flow/stages/5_1_global.odb"
+command = "GLOBAL=1 ODB=build/flow/stages/5_1_global.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl"
+says = "FAIL sram_inputs"
+needs = ["build/flow/stages/5_1_global.odb"]
+
+[[fault]]
+name = "sram_fanin_async_source"
+build = "ODB=build/flow/stages/5_1_global.odb openroad -exit -no_init -threads 4 tests/cases/sram_fanin_bad/make_bad.tcl && mv build/flow/cases/sram_fanin_bad.odb build/flow/stages/5_1_global.odb"
+command = "ODB=build/flow/stages/5_1_global.odb openroad -exit -no_init -threads 4 scripts/check_sram_fanin.tcl"
+says = "FAIL sram_fanin"
+needs = ["build/flow/stages/5_1_global.odb"]
