@@ -171,6 +171,7 @@ name = "scan_shift_self_clear"
 build = "ODB=build/flow/stages/5_2_stitch.odb CHAINS=build/flow/reports/scan_chains.txt openroad -exit -no_init -threads 4 tests/cases/scan_bad/make_bad.tcl && mv build/flow/cases/scan_bad.odb build/flow/stages/5_2_stitch.odb"
 command = "python3 scripts/scan_shift.py build/flow/stages/5_2_stitch.odb --chains build/flow/reports/scan_chains.txt --out build/simcheck/scan_shift_fault --threads 3"
 says = "SHIFT FAIL chain 3"
+release = true
 needs = ["build/flow/stages/5_2_stitch.odb", "build/flow/reports/scan_chains.txt"]
 
 [[fault]]
