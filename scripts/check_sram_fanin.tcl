@@ -16,7 +16,6 @@ read_db $::env(ODB)
 # The constants drop the test-mode bypass of every reset synchronizer and the
 # scan clock from the tree roots.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-set max_listed 20
 
 proc startpoints {pin} {
   return [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled]
@@ -143,7 +142,7 @@ while {[llength $pending]} {
     set name [get_full_name $inst]
     if {[dict exists $registers $name] || [is_macro $inst]} continue
     if {![is_register $inst]} {
-      dict set offenders $name "[get_property $inst ref_name] starts a path to [get_full_name $pin] and is no register"
+      dict lappend offenders $name "[get_property $inst ref_name] starts a path to [get_full_name $pin] and is no register"
       continue
     }
     dict set registers $name $inst
@@ -160,7 +159,11 @@ dict for {name inst} $registers {
   foreach pin [live_asyncs $inst] {
     incr async_pins
     set pin_name [$pin port_name]
-    foreach source [startpoints $pin] {
+    set sources [startpoints $pin]
+    if {[llength $sources] == 0} {
+      dict lappend offenders $name "$pin_name is live but has no source"
+    }
+    foreach source $sources {
       if {[$source is_top_level_port]} {
         dict lappend offenders $name "$pin_name reached from input port [get_full_name $source]"
         dict incr causes "input port [get_full_name $source]"
@@ -200,8 +203,7 @@ foreach inst [get_cells *] {
 }
 
 # VERDICT
-set summary "[llength $sram_pins] SRAM input pins ($constant_pins more held constant), [dict size $registers] registers in their fan-in, $async_pins live asynchronous pins checked there, $other_pins outside"
-puts "sram_fanin: $summary"
+puts "sram_fanin: [llength $sram_pins] SRAM input pins ($constant_pins more held constant), [dict size $registers] registers in their fan-in, $async_pins live asynchronous pins checked there, $other_pins outside"
 if {[llength $sram_pins] == 0 || [dict size $registers] == 0} {
   puts "FAIL sram_fanin: no SRAM pin with a register in its fan-in was found"
   error "check_sram_fanin: nothing to check"
@@ -218,6 +220,7 @@ if {[dict size $offenders]} {
       lappend rest [list $name $reasons]
     }
   }
+  set max_listed 20
   foreach entry [lrange [concat $first $rest] 0 [expr {$max_listed - 1}]] {
     lassign $entry name reasons
     puts "  $name: [join $reasons {; }]"
