@@ -21,6 +21,9 @@ foreach line [split [read [open $report_dir/ci_$mode.check_setup.rpt]] \n] {
       continue
     }
   }
+  # A reset synchronizer's first stage samples an asynchronous pin under a
+  # maximum delay alone, which check_setup counts as unconstrained
+  if {[regexp {^\s+\S+_reset_sync\.stage1\S*/D$} $line]} continue
   if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} continue
   if {[string trim $line] ne ""} {
     lappend findings $line

@@ -151,10 +151,14 @@ while {[llength $pending]} {
 }
 
 # ASYNCHRONOUS PINS
-# A live clear or set must come, through gates only, from registers that have
-# none themselves and share the clock of the register they clear.
+# A live clear or set must come, through gates only, from registers that share
+# the clock of the register they clear. Such a source may have a clear of its
+# own (the engine's window flush register has), since it is in the fan-in as
+# well and its clear is held to the same rule, so every change still starts at
+# an edge of that clock.
 set async_pins 0
 set causes [dict create]
+set cleared_by [dict create]
 dict for {name inst} $registers {
   foreach pin [live_asyncs $inst] {
     incr async_pins
@@ -173,14 +177,36 @@ dict for {name inst} $registers {
       set driver_name [get_full_name $driver]
       if {[is_macro $driver] || ![is_register $driver]} {
         dict lappend offenders $name "$pin_name driven from $driver_name, which is no register"
-      } elseif {[llength [live_asyncs $driver]]} {
-        dict lappend offenders $name "$pin_name driven by $driver_name, which has a live asynchronous [join [lmap p [live_asyncs $driver] {$p port_name}] /] itself"
+      } elseif {[llength [live_asyncs $driver]] && ![dict exists $registers $driver_name]} {
+        dict lappend offenders $name "$pin_name driven by $driver_name, whose own [join [lmap p [live_asyncs $driver] {$p port_name}] /] is not checked"
       } elseif {[clock_roots $driver] ne [clock_roots $inst]} {
         dict lappend offenders $name "$pin_name driven by $driver_name on [join [clock_roots $driver] /], not [join [clock_roots $inst] /]"
       } else {
+        if {[llength [live_asyncs $driver]]} {
+          dict lappend cleared_by $name [list $pin_name $driver_name]
+        }
         continue
       }
       dict incr causes $driver_name
+    }
+  }
+}
+
+# A source with a clear of its own passes only if that clear passes, so a
+# failure is carried down to every register that the source clears.
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name sources} $cleared_by {
+    if {[dict exists $offenders $name]} continue
+    foreach entry $sources {
+      lassign $entry pin_name driver_name
+      if {[dict exists $offenders $driver_name]} {
+        dict lappend offenders $name "$pin_name driven by $driver_name, whose own clear fails"
+        dict incr causes $driver_name
+        set changed 1
+        break
+      }
     }
   }
 }
