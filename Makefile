@@ -302,6 +302,35 @@ own-checks: $(FINAL).gds
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: 6 passed"
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlists, SPEF, SDC and the hold-buffer report of the final
+# database, built into build/handoff. The LEF and the Liberty files are committed
+# under lef/ and lib/, and sign-off compares them with these ([[rebuilt]]).
+# The targets name no stage file as a prerequisite, so that they never start the
+# flow. The scripts stop when a file of build/flow/stages is missing.
+HANDOFF = build/handoff
+HANDOFF_LIBS ?= $(HANDOFF)/lib
+.PHONY: handoff handoff-check handoff-check-bad
+handoff:
+	@mkdir -p $(HANDOFF)
+	$${PYTHON_EXE:-python3} scripts/handoff/build.py | tee $(HANDOFF)/handoff.txt
+
+# Each Liberty view against the flat timing of the routed block.
+handoff-check:
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff/check.py --lib-dir $(HANDOFF_LIBS) | tee $(HANDOFF)/check.txt
+
+# The bad case must fail: its fast view is written with all three corners loaded.
+handoff-check-bad:
+	@mkdir -p $(HANDOFF)/bad/lib $(HANDOFF)/logs
+	MODE=func CORNER=fast LOAD_CORNERS="slow typ fast" OUT=$(HANDOFF)/bad/lib/ikaite_eq_func_fast.lib \
+	  openroad -exit -no_init -threads 4 scripts/handoff/views.tcl > $(HANDOFF)/logs/views_bad.log 2>&1 || { tail -30 $(HANDOFF)/logs/views_bad.log; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(HANDOFF)/logs/views_bad.log
+	if python3 scripts/handoff/check.py --views func/fast --lib-dir $(HANDOFF)/bad/lib --out $(HANDOFF)/bad/check > $(HANDOFF)/check_bad.txt 2>&1; then \
+	  echo "handoff-check passed a view written with three corners"; exit 1; fi
+	grep -E '^FAIL func fast \S+: differs by' $(HANDOFF)/check_bad.txt | head -5
+	grep -E '^func +fast +[0-9]' $(HANDOFF)/check_bad.txt
+
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The
 # three syntheses run side by side, one thread each.

@@ -163,3 +163,29 @@ reason = "scan flops replace the registers after synthesis and the chains are st
 what = "unread_input"
 names = ["smp_tdata[0]", "smp_tdata[1]", "smp_tdata[2]", "smp_tdata[16]", "smp_tdata[17]", "smp_tdata[18]"]
 reason = "the sample rounding (x + 8) >>> 4 of the interface specification, section Sample stream, cannot depend on the low three bits of each component, since 8 adds nothing below bit 3"
+
+# HAND-OFF VIEWS
+# Written by make handoff from the final database.
+[[rebuilt]]
+committed = "lef/ikaite_eq.lef"
+built = "build/handoff/lef/ikaite_eq.lef"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_func_slow.lib"
+built = "build/handoff/lib/ikaite_eq_func_slow.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_func_typ.lib"
+built = "build/handoff/lib/ikaite_eq_func_typ.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_func_fast.lib"
+built = "build/handoff/lib/ikaite_eq_func_fast.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_shift_slow.lib"
+built = "build/handoff/lib/ikaite_eq_shift_slow.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_shift_fast.lib"
+built = "build/handoff/lib/ikaite_eq_shift_fast.lib"
