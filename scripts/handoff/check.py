@@ -19,12 +19,12 @@ def run(command, environment, log_path):
                                 stderr=subprocess.STDOUT).returncode
     text = open(log_path).read()
     errors = [line for line in text.splitlines() if line.startswith(("[ERROR", "Error"))]
-    if status != 0 or errors or "PORTS DONE" not in text:
+    if status != 0 or errors or "PORT DONE" not in text:
         raise RuntimeError(f"{log_path}: session failed ({errors[0] if errors else f'exit {status}'})")
     return text
 
 
-def read_figures(text):
+def read_figures(text, label="PORT"):
     references = {}
     means = {}
     ports = {}
@@ -34,7 +34,7 @@ def read_figures(text):
             references[words[1]] = (float(words[2]), float(words[3]))
         elif words[:1] == ["MEAN"]:
             means[words[1]] = float(words[2])
-        elif words[:1] == ["PORT"]:
+        elif words[:1] == [label] and len(words) == 7:
             name, direction = words[1], words[2]
             ports[name] = dict(direction=direction, **{key: None if value == "-" else float(value) for key, value in
                                                        zip(("setup", "hold", "late", "early"), words[3:7])})
@@ -170,11 +170,31 @@ def check_view(mode, corner, lib_dir, out_dir):
     flat_text = run(["openroad", "-exit", "-no_init", "-threads", "4", "scripts/handoff/flat_ports.tcl"],
                     {"MODE": mode, "CORNER": corner, "OUT": stem + "_flat"}, stem + "_flat.log")
     references, means, flat = read_figures(flat_text)
+    derated = read_figures(flat_text, "DERATED")[2]
+    if "DERATED DONE" not in flat_text or set(derated) != set(flat):
+        raise RuntimeError(f"{stem}_flat.log: no derated figures")
     budgets, clocks = top_constraints(stem + "_flat.sdc", references, stem + "_top.sdc")
     top_text = run(["sta", "-exit", "-no_init", "-threads", "1", "scripts/handoff/top_ports.tcl"],
                    {"LIB": lib, "TOP": os.path.join(out_dir, "top.v"), "SDC": stem + "_top.sdc"}, stem + "_top.log")
     _, _, top = read_figures(top_text)
-    return references, means, flat, top, budgets, clocks
+    return references, means, flat, derated, top, budgets, clocks
+
+
+# ON-CHIP VARIATION
+# Reported, not judged: the views are nominal, and sign-off's derates take this
+# much from the port slacks.
+def variation(flat, derated, budgets):
+    losses = {"setup": (0.0, ""), "hold": (0.0, "")}
+    worst = {"setup": None, "hold": None}
+    for name in budgets:
+        for side in losses:
+            if flat[name][side] is not None and derated[name][side] is not None:
+                loss = flat[name][side] - derated[name][side]
+                if loss > losses[side][0]:
+                    losses[side] = (loss, name)
+                if worst[side] is None or derated[name][side] < worst[side]:
+                    worst[side] = derated[name][side]
+    return losses, worst
 
 
 def main():
@@ -198,7 +218,7 @@ def main():
     summary = []
     for (mode, corner), session in sessions.items():
         try:
-            references, means, flat, top, budgets, clocks = session.result()
+            references, means, flat, derated, top, budgets, clocks = session.result()
         except RuntimeError as error:
             failures.append(str(error))
             continue
@@ -208,11 +228,15 @@ def main():
             print(f"{mode:5} {corner:4} mean register arrival {clock} {mean:.3f}")
         found, worst = compare(mode, corner, flat, top, budgets, clocks)
         failures += found
-        summary.append((mode, corner, len(budgets), worst, len(found)))
+        losses, lowest = variation(flat, derated, budgets)
+        for side, (loss, name) in losses.items():
+            print(f"{mode:5} {corner:4} derated: {side} slack down by up to {loss:.3f} ns ({name}), "
+                  f"worst derated port slack {text(lowest[side])} ns")
+        summary.append((mode, corner, len(budgets), worst, len(found), losses["setup"][0], losses["hold"][0]))
 
-    print("mode  corner ports_with_budget worst_diff_ns failures")
-    for mode, corner, count, worst, found in summary:
-        print(f"{mode:5} {corner:6} {count:17} {worst:13.3f} {found:8}")
+    print("mode  corner ports_with_budget worst_diff_ns failures ocv_setup_loss_ns ocv_hold_loss_ns")
+    for mode, corner, count, worst, found, setup_loss, hold_loss in summary:
+        print(f"{mode:5} {corner:6} {count:17} {worst:13.3f} {found:8} {setup_loss:17.3f} {hold_loss:16.3f}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

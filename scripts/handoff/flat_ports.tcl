@@ -33,3 +33,10 @@ foreach clock [all_clocks] {
 }
 
 source scripts/handoff/ports.tcl
+
+# ON-CHIP VARIATION
+# The views are nominal. The same figures with sign-off's derates show how much
+# the chip must allow for.
+read_sdc constraints/views/derates.sdc
+set port_label DERATED
+source scripts/handoff/ports.tcl

@@ -17,6 +17,9 @@ proc worst_path {port direction side} {
   return [list [format %.4f [lindex $worst 0]] [format %.4f [lindex $worst 1]]]
 }
 
+if {![info exists port_label]} {
+  set port_label PORT
+}
 set names {}
 foreach object [concat [all_inputs] [all_outputs]] {
   lappend names [get_full_name $object]
@@ -30,6 +33,6 @@ foreach port [lsort -dictionary $names] {
     set late "-"
     set early "-"
   }
-  puts "PORT $port $direction $setup $hold $late $early"
+  puts "$port_label $port $direction $setup $hold $late $early"
 }
-puts "PORTS DONE"
+puts "$port_label DONE"

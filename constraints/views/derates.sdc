@@ -1,0 +1,7 @@
+# ON-CHIP VARIATION
+# The derates of constraints/environment.sdc, for the flat timing that shows
+# what the views leave out.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
