@@ -315,12 +315,17 @@ handoff:
 	@mkdir -p $(HANDOFF)
 	$${PYTHON_EXE:-python3} scripts/handoff/build.py | tee $(HANDOFF)/handoff.txt
 
-# Each Liberty view against the flat timing of the routed block.
+# Each Liberty view against the flat timing of the routed block, then a chip
+# grid on TopMetal2 over the LEF.
+HANDOFF_LEF ?= $(HANDOFF)/lef/ikaite_eq.lef
 handoff-check:
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
 	python3 scripts/handoff/check.py --lib-dir $(HANDOFF_LIBS) | tee $(HANDOFF)/check.txt
+	LEF=$(HANDOFF_LEF) OUT=$(HANDOFF)/check openroad -exit -no_init -threads 4 scripts/handoff/grid.tcl > $(HANDOFF)/logs/grid.log 2>&1 || { tail -30 $(HANDOFF)/logs/grid.log; exit 1; }
+	grep -E '^GRID|^grid:' $(HANDOFF)/logs/grid.log | tee -a $(HANDOFF)/check.txt
 
-# The bad case must fail: its fast view is written with all three corners loaded.
+# The bad cases must fail: a fast view written with all three corners loaded,
+# and a LEF that obstructs TopMetal2.
 handoff-check-bad:
 	@mkdir -p $(HANDOFF)/bad/lib $(HANDOFF)/logs
 	MODE=func CORNER=fast LOAD_CORNERS="slow typ fast" OUT=$(HANDOFF)/bad/lib/ikaite_eq_func_fast.lib \
@@ -330,6 +335,11 @@ handoff-check-bad:
 	  echo "handoff-check passed a view written with three corners"; exit 1; fi
 	grep -E '^FAIL func fast \S+: differs by' $(HANDOFF)/check_bad.txt | head -5
 	grep -E '^func +fast +[0-9]' $(HANDOFF)/check_bad.txt
+	sed 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' $(HANDOFF_LEF) > $(HANDOFF)/bad/ikaite_eq.lef
+	grep -q 'LAYER TopMetal2' $(HANDOFF)/bad/ikaite_eq.lef
+	if LEF=$(HANDOFF)/bad/ikaite_eq.lef OUT=$(HANDOFF)/bad openroad -exit -no_init -threads 4 scripts/handoff/grid.tcl > $(HANDOFF)/logs/grid_bad.log 2>&1; then \
+	  echo "the grid check passed a LEF that obstructs TopMetal2"; exit 1; fi
+	grep -E 'PDN-0006|^GRID .* [1-9][0-9]* without' $(HANDOFF)/logs/grid_bad.log
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The

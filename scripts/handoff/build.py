@@ -188,4 +188,5 @@ def main():
     print("handoff: every view built and checked")
 
 
-main()
+if __name__ == "__main__":
+    main()
