@@ -315,14 +315,18 @@ handoff:
 	@mkdir -p $(HANDOFF)
 	$${PYTHON_EXE:-python3} scripts/handoff/build.py | tee $(HANDOFF)/handoff.txt
 
-# Each Liberty view against the flat timing of the routed block, then a chip
-# grid on TopMetal2 over the LEF.
+# Each Liberty view against the flat timing of the routed block, a chip grid on
+# TopMetal2 over the LEF, and the pin table of the integration notes against the
+# one generated from the LEF.
 HANDOFF_LEF ?= $(HANDOFF)/lef/ikaite_eq.lef
 handoff-check:
 	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
 	python3 scripts/handoff/check.py --lib-dir $(HANDOFF_LIBS) | tee $(HANDOFF)/check.txt
 	LEF=$(HANDOFF_LEF) OUT=$(HANDOFF)/check openroad -exit -no_init -threads 4 scripts/handoff/grid.tcl > $(HANDOFF)/logs/grid.log 2>&1 || { tail -30 $(HANDOFF)/logs/grid.log; exit 1; }
 	grep -E '^GRID|^grid:' $(HANDOFF)/logs/grid.log | tee -a $(HANDOFF)/check.txt
+	python3 -c "import sys; sys.exit(open('$(HANDOFF)/pins.rst').read() not in open('doc/integration.rst').read())" \
+	  || { echo "the pin table of doc/integration.rst differs from $(HANDOFF)/pins.rst"; exit 1; }
+	@echo "pin table of doc/integration.rst equals $(HANDOFF)/pins.rst"
 
 # The bad cases must fail: a fast view written with all three corners loaded,
 # and a LEF that obstructs TopMetal2.

@@ -8,6 +8,8 @@ from concurrent.futures import ThreadPoolExecutor
 
 VIEWS = (("func", "slow"), ("func", "typ"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 NETLIST = "build/flow/stages/9_final.v"
+# The view keeps one clock-to-output per edge, from the latest path, so the
+# earliest arrival at an output reads up to 15 ps late at the slow corner.
 TOLERANCE_NS = 0.020
 KEPT = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis", "set_load",
         "set_input_delay", "set_output_delay")
@@ -122,10 +124,14 @@ def text(value):
     return "-" if value is None else f"{value:.3f}"
 
 
+def natural_order(name):
+    return re.sub(r"\d+", lambda number: number.group().zfill(4), name)
+
+
 def compare(mode, corner, flat, top, budgets, clocks):
     failures = []
     worst = 0.0
-    for name in sorted(set(flat) | set(top), key=lambda item: re.sub(r"\d+", lambda m: m.group().zfill(4), item)):
+    for name in sorted(set(flat) | set(top), key=natural_order):
         if name not in flat or name not in top:
             failures.append(f"{mode} {corner} {name}: missing from the {'view' if name in flat else 'flat'} timing")
             continue
@@ -138,7 +144,6 @@ def compare(mode, corner, flat, top, budgets, clocks):
             continue
         budget = budgets[name]
         clock = clocks[budget["clock"]]
-        limit = TOLERANCE_NS
         pairs = {"setup": (flat[name]["setup"], top[name]["setup"]), "hold": (flat[name]["hold"], top[name]["hold"])}
         flat_arcs = arcs(flat[name], budget, clock)
         top_arcs = arcs(top[name], budget, clock)
@@ -153,12 +158,13 @@ def compare(mode, corner, flat, top, budgets, clocks):
             elif flat_value is not None:
                 difference = max(difference, abs(flat_value - top_value))
         worst = max(worst, difference)
-        verdict = "ok" if difference <= limit else "FAIL"
+        verdict = "ok" if difference <= TOLERANCE_NS else "FAIL"
         if verdict == "FAIL":
-            failures.append(f"{mode} {corner} {name}: differs by {difference:.3f} ns, over {limit:.3f} ns")
-        figures = "  ".join(f"{label} {text(flat_value)} {text(top_value)}" for label, (flat_value, top_value) in pairs.items())
+            failures.append(f"{mode} {corner} {name}: differs by {difference:.3f} ns, over {TOLERANCE_NS:.3f} ns")
+        figures = "  ".join(f"{label} {text(flat_value)} {text(top_value)}"
+                            for label, (flat_value, top_value) in pairs.items())
         print(f"{mode:5} {corner:4} {name:18} {flat[name]['direction'][:3]:3} {budget['clock']:8} {figures}  "
-              f"diff {difference:.3f} of {limit:.3f} {verdict}")
+              f"diff {difference:.3f} of {TOLERANCE_NS:.3f} {verdict}")
     return failures, worst
 
 

@@ -28,6 +28,7 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts [format "REFERENCE %s %.4f %.4f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
+# MEAN CLOCK ARRIVALS
 foreach clock [all_clocks] {
   puts [format "MEAN %s %.4f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
 }
