@@ -89,6 +89,20 @@ def check_lef(path):
     return problems
 
 
+def check_netlists(lvs, simulation):
+    problems = []
+    lvs_text = open(lvs).read()
+    for supply in ("VDD", "VSS"):
+        if not re.search(rf"^\s*inout {supply};", lvs_text, re.M):
+            problems.append(f"{lvs} has no supply port {supply}")
+    if not re.search(r"^\s*sg13g2_fill_\d ", lvs_text, re.M):
+        problems.append(f"{lvs} has no filler cells")
+    simulation_text = open(simulation).read()
+    if re.search(r"^\s*inout VDD;|^\s*sg13g2_fill_\d ", simulation_text, re.M):
+        problems.append(f"{simulation} has supply ports or filler cells")
+    return problems
+
+
 # PORT CONSTRAINTS
 def constraints(mode):
     path = os.path.join(OUT, "sdc", f"ikaite_eq_{mode}.sdc")
@@ -163,6 +177,9 @@ def main():
     failures = [str(job.exception()) for job in started if job.exception()]
 
     failures += [f"gds: {problem}" for problem in gds_problems]
+    lvs = os.path.join(OUT, "netlist", "ikaite_eq_lvs.v")
+    if os.path.isfile(lvs):
+        failures += [f"netlist: {problem}" for problem in check_netlists(lvs, os.path.join(OUT, "netlist", "ikaite_eq.v"))]
     lef = os.path.join(OUT, "lef", "ikaite_eq.lef")
     if os.path.isfile(lef):
         failures += [f"lef: {problem}" for problem in check_lef(lef)]
