@@ -315,21 +315,23 @@ handoff:
 	@mkdir -p $(HANDOFF)
 	$${PYTHON_EXE:-python3} scripts/handoff/build.py | tee $(HANDOFF)/handoff.txt
 
-# Each Liberty view against the flat timing of the routed block, a chip grid on
-# TopMetal2 over the LEF, and the pin table of the integration notes against the
-# one generated from the LEF.
+# Each Liberty view against the flat timing of the routed block, the LEF under a
+# chip grid on TopMetal2 and with every signal pin routed, and the pin table of
+# the integration notes against the one generated from the LEF.
 HANDOFF_LEF ?= $(HANDOFF)/lef/ikaite_eq.lef
+CHIP = LEF=$(1) TOP=$(2)/top.v OUT=$(2) openroad -exit -no_init -threads 4 scripts/handoff/chip.tcl
 handoff-check:
 	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
 	python3 scripts/handoff/check.py --lib-dir $(HANDOFF_LIBS) | tee $(HANDOFF)/check.txt
-	LEF=$(HANDOFF_LEF) OUT=$(HANDOFF)/check openroad -exit -no_init -threads 4 scripts/handoff/grid.tcl > $(HANDOFF)/logs/grid.log 2>&1 || { tail -30 $(HANDOFF)/logs/grid.log; exit 1; }
-	grep -E '^GRID|^grid:' $(HANDOFF)/logs/grid.log | tee -a $(HANDOFF)/check.txt
+	$(call CHIP,$(HANDOFF_LEF),$(HANDOFF)/check) > $(HANDOFF)/logs/chip.log 2>&1 || { tail -30 $(HANDOFF)/logs/chip.log; exit 1; }
+	grep -E '^TRACKS|^GRID|^ROUTE|^chip:' $(HANDOFF)/logs/chip.log | tee -a $(HANDOFF)/check.txt
 	python3 -c "import sys; sys.exit(open('$(HANDOFF)/pins.rst').read() not in open('doc/integration.rst').read())" \
 	  || { echo "the pin table of doc/integration.rst differs from $(HANDOFF)/pins.rst"; exit 1; }
 	@echo "pin table of doc/integration.rst equals $(HANDOFF)/pins.rst"
 
-# The bad cases must fail: a fast view written with all three corners loaded,
-# and a LEF that obstructs TopMetal2.
+# The bad cases must fail: a fast view written with all three corners loaded, a
+# LEF that obstructs TopMetal2, and LEFs with clk_eq buried under the
+# obstructions or moved off its track.
 handoff-check-bad:
 	@mkdir -p $(HANDOFF)/bad/lib $(HANDOFF)/logs
 	MODE=func CORNER=fast LOAD_CORNERS="slow typ fast" OUT=$(HANDOFF)/bad/lib/ikaite_eq_func_fast.lib \
@@ -339,11 +341,18 @@ handoff-check-bad:
 	  echo "handoff-check passed a view written with three corners"; exit 1; fi
 	grep -E '^FAIL func fast \S+: differs by' $(HANDOFF)/check_bad.txt | head -5
 	grep -E '^func +fast +[0-9]' $(HANDOFF)/check_bad.txt
-	sed 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' $(HANDOFF_LEF) > $(HANDOFF)/bad/ikaite_eq.lef
-	grep -q 'LAYER TopMetal2' $(HANDOFF)/bad/ikaite_eq.lef
-	if LEF=$(HANDOFF)/bad/ikaite_eq.lef OUT=$(HANDOFF)/bad openroad -exit -no_init -threads 4 scripts/handoff/grid.tcl > $(HANDOFF)/logs/grid_bad.log 2>&1; then \
-	  echo "the grid check passed a LEF that obstructs TopMetal2"; exit 1; fi
-	grep -E 'PDN-0006|^GRID .* [1-9][0-9]* without' $(HANDOFF)/logs/grid_bad.log
+	python3 scripts/handoff/bad_lef.py topmetal2 $(HANDOFF_LEF) $(HANDOFF)/bad/topmetal2.lef
+	if $(call CHIP,$(HANDOFF)/bad/topmetal2.lef,$(HANDOFF)/bad/check) > $(HANDOFF)/logs/chip_topmetal2.log 2>&1; then \
+	  echo "the chip check passed a LEF that obstructs TopMetal2"; exit 1; fi
+	grep -E 'PDN-0006|^GRID .* [1-9][0-9]* without' $(HANDOFF)/logs/chip_topmetal2.log
+	python3 scripts/handoff/bad_lef.py buried $(HANDOFF_LEF) $(HANDOFF)/bad/buried.lef
+	if $(call CHIP,$(HANDOFF)/bad/buried.lef,$(HANDOFF)/bad/check) > $(HANDOFF)/logs/chip_buried.log 2>&1; then \
+	  echo "the chip check passed a LEF with a buried pin"; exit 1; fi
+	grep -E 'GRT-0116|^ROUTE .* ([1-9][0-9]* unrouted|[1-9][0-9]* violations)' $(HANDOFF)/logs/chip_buried.log
+	python3 scripts/handoff/bad_lef.py shifted $(HANDOFF_LEF) $(HANDOFF)/bad/shifted.lef
+	if $(call CHIP,$(HANDOFF)/bad/shifted.lef,$(HANDOFF)/bad/check) > $(HANDOFF)/logs/chip_shifted.log 2>&1; then \
+	  echo "the chip check passed a LEF with a pin off its track"; exit 1; fi
+	grep -E '^TRACKS [1-9][0-9]* signal pins off' $(HANDOFF)/logs/chip_shifted.log
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The
