@@ -111,7 +111,9 @@ puts "GRID every supply pin shape joined to TopMetal2"
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
 set_routing_layers -signal Metal2-TopMetal1
 global_route
-detailed_route -output_drc $::env(OUT)/chip_drc.rpt -droute_end_iter 10
+set report $::env(OUT)/chip_drc.rpt
+file delete -force $report
+detailed_route -output_drc $report -droute_end_iter 10
 set signals 0
 set unrouted {}
 foreach net [$block getNets] {
@@ -121,7 +123,7 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-set file [open $::env(OUT)/chip_drc.rpt]
+set file [open $report]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "ROUTE $signals signal nets, [llength $unrouted] unrouted, $violations violations"
