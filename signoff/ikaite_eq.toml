@@ -207,3 +207,29 @@ build = "ODB=build/flow/stages/5_1_global.odb openroad -exit -no_init -threads 4
 command = "ODB=build/flow/stages/5_1_global.odb openroad -exit -no_init -threads 4 scripts/check_sram_fanin.tcl"
 says = "FAIL sram_fanin"
 needs = ["build/flow/stages/5_1_global.odb"]
+
+# HAND-OFF VIEWS
+# Written by make handoff from the final database.
+[[rebuilt]]
+committed = "lef/ikaite_eq.lef"
+built = "build/handoff/lef/ikaite_eq.lef"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_func_slow.lib"
+built = "build/handoff/lib/ikaite_eq_func_slow.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_func_typ.lib"
+built = "build/handoff/lib/ikaite_eq_func_typ.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_func_fast.lib"
+built = "build/handoff/lib/ikaite_eq_func_fast.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_shift_slow.lib"
+built = "build/handoff/lib/ikaite_eq_shift_slow.lib"
+
+[[rebuilt]]
+committed = "lib/ikaite_eq_shift_fast.lib"
+built = "build/handoff/lib/ikaite_eq_shift_fast.lib"
