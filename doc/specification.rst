@@ -263,8 +263,12 @@ and SRAMs left out). At five lanes the engine builds only the four lanes that ow
 four-lane one. A lane costs about 8,550 cells. ``LANES`` stays 4, and the planned size is about 55,000 logic
 cells (54,975 after the timing restructure of the engine), against the requirements' estimate of 31,000.
 
-The outline follows from the synthesized area at four lanes. Cells (754,642 um2) and SRAMs (518,477 um2)
-fill 54% of a core that is 1.5 times wider than tall:
+The outline was fixed at RTL freeze from the synthesized area at four lanes. Cells (754,642 um2) and SRAMs
+(518,477 um2) fill 54% of 2,357,628 um2, which at 1.5:1 gives a core 1,880.54 um wide. The width is rounded up to
+the 0.48 um site (1,880.64 um) and the height of 1,253.76 um up to 332 rows of 3.78 um, so the core is 1.499:1.
+The ring margins of 16.32 and 15.12 um then make the die 1.489:1. The 1.5:1 rectangle of the requirements is the
+core. flow/floorplan.tcl holds these numbers as constants, so a later netlist keeps the frozen outline and only its
+start utilization moves:
 
 .. list-table::
    :header-rows: 1
@@ -275,11 +279,11 @@ fill 54% of a core that is 1.5 times wider than tall:
    * - core
      - 1,880.64
      - 1,254.96
-   * - die (core ring margins 16.32 and 15.12 um)
+   * - die (core ring margins 16.32 and 15.12 um, 2,458,947 um2)
      - 1,913.28
      - 1,285.20
 
-The core is wider than 1,630 um, so the corners layout is used:
+The core is wider than 1,630 um, so the SRAMs take the corners layout:
 
 * ``bank0`` at the south-west and ``bank1`` at the south-east corner in MX with pins north, ``bank2`` at the
   north-west and ``bank3`` at the north-east corner in R0 with pins south, flush with the core edges and facing
@@ -287,11 +291,19 @@ The core is wider than 1,630 um, so the corners layout is used:
 * The north ports use the gap between ``bank2`` and ``bank3``, and ``clk_eq``, ``eq_rst_n`` and the test ports
   the gap between ``bank0`` and ``bank1``.
 * The FIFO sits at the west edge just above mid height with its pins facing south, and the sample pins,
-  ``clk_fe`` and ``fe_rst_n`` are spread over the 200 um of the west edge below it. The plan SRAM sits east of the center under ``bank3``, with its pins facing south to the
-  core. The symbol pins lie within 60 um of mid height on the east edge. Placement of ``sym_out`` next to them is
-  left to the placer and is not checked yet.
+  ``clk_fe`` and ``fe_rst_n`` are spread over the 200 um of the west edge below it. The plan SRAM sits east of
+  the center, 60 um below the halo of ``bank3``, with its pins facing south to the core. The symbol pins lie within
+  60 um of mid height on the east edge. Placement of ``sym_out`` next to them is left to the placer and is not
+  checked yet.
 * Macros keep a 20 um halo and are placed in R0 or MX only. Signals route on Metal2 to TopMetal1, and TopMetal2
   belongs to the chip grid.
+* Each SRAM's read capture registers and access registers are placed in a band in front of its pins, outside the
+  halo, each in line with the pins it serves. An SRAM's clock-to-output leaves about 1.5 ns of the slow-corner
+  cycle for the read path, so the long wire to the engine must follow the capture register. The registers are
+  found by connectivity after global placement (flow/global_place.tcl): a capture register takes an SRAM output
+  on its D pin through buffers only, and an access register of the SRAM's own unit reaches that SRAM's inputs and
+  no other's. The band is as wide as the pin row plus the halo and deep enough for its registers at half density
+  (about 40 um for a bank). ``bank3``'s band is why the plan stands lower.
 
 Clock trees, power and scan
 ---------------------------

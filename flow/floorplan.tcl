@@ -12,7 +12,9 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 remove_buffers
 
 # OUTLINE
-# Cells and macros fill 54% of a core that is 1.5 times wider than tall.
+# The outline is frozen. Its derivation from the synthesized area at 54% is in the
+# design specification, section Size and floorplan. The cell and macro areas are
+# still measured for the floorplan check's utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,15 +26,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.54}]
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {ceil(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / 1.5 / $row_height) * $row_height}]
-
-# The margins hold the core ring and stay on the site and row grids.
-set margin_x [expr {34 * $site_width}]
-set margin_y [expr {4 * $row_height}]
+set core_width 1880.64
+set core_height 1254.96
+set margin_x 16.32
+set margin_y 15.12
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
@@ -71,40 +68,23 @@ if {[llength $plan] != 1 || [llength $fifo] != 1 || $bank3 eq ""} {
 }
 set bank_width [ord::dbu_to_microns [[$bank0 getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[$bank0 getMaster] getHeight]]
-set plan_width [ord::dbu_to_microns [[$plan getMaster] getWidth]]
 set plan_height [ord::dbu_to_microns [[$plan getMaster] getHeight]]
-set fifo_height [ord::dbu_to_microns [[$fifo getMaster] getHeight]]
 
 # Every SRAM has its pins on its bottom edge, so R0 faces them south and MX north.
-if {$core_width >= 1630.0} {
-  set layout corners
-  place_macro -macro_name [$bank0 getName] -location [list $left $bottom] -orientation MX
-  place_macro -macro_name [$bank1 getName] -location [list [expr {$east_edge - $bank_width}] $bottom] -orientation MX
-  place_macro -macro_name [$bank2 getName] -location [list $left [expr {$top - $bank_height}]] -orientation R0
-  place_macro -macro_name [$bank3 getName] -location [list [expr {$east_edge - $bank_width}] [expr {$top - $bank_height}]] -orientation R0
-  place_macro -macro_name [$fifo getName] -location [list $left $center_y] -orientation R0
-  set plan_x [expr {$center_x + 2 * $halo}]
-  set plan_y [expr {$top - $bank_height - 2 * $halo - $plan_height}]
-  place_macro -macro_name [$plan getName] -location [list $plan_x $plan_y] -orientation R0
-  set north_span [list [expr {$left + $bank_width}] [expr {$right - $bank_width}]]
-  set south_span $north_span
-  set west_span [list [expr {$center_y - 200.0}] $center_y]
-} else {
-  set layout pairs
-  set channel 150.0
-  place_macro -macro_name [$bank0 getName] -location [list $left $bottom] -orientation MX
-  place_macro -macro_name [$bank2 getName] -location [list $left [expr {$bottom + $bank_height + $channel}]] -orientation R0
-  place_macro -macro_name [$bank3 getName] -location [list [expr {$east_edge - $bank_width}] [expr {$top - $bank_height}]] -orientation R0
-  place_macro -macro_name [$bank1 getName] -location [list [expr {$east_edge - $bank_width}] [expr {$top - 2 * $bank_height - $channel}]] -orientation MX
-  set fifo_y [expr {$bottom + 2 * $bank_height + $channel + 2 * $halo}]
-  place_macro -macro_name [$fifo getName] -location [list $left $fifo_y] -orientation MX
-  set plan_x [expr {$right - $bank_width - 2 * $halo - $plan_width}]
-  place_macro -macro_name [$plan getName] -location [list $plan_x [expr {$top - $plan_height}]] -orientation R0
-  set north_span [list [expr {$plan_x - 2 * $halo - 200.0}] [expr {$plan_x - 2 * $halo}]]
-  set south_span [list [expr {$left + $bank_width + 2 * $halo}] [expr {$left + $bank_width + 2 * $halo + 200.0}]]
-  set west_span [list [expr {$fifo_y + $fifo_height}] [expr {$fifo_y + $fifo_height + 200.0}]]
-}
-puts "FLOORPLAN $layout"
+place_macro -macro_name [$bank0 getName] -location [list $left $bottom] -orientation MX
+place_macro -macro_name [$bank1 getName] -location [list [expr {$east_edge - $bank_width}] $bottom] -orientation MX
+place_macro -macro_name [$bank2 getName] -location [list $left [expr {$top - $bank_height}]] -orientation R0
+place_macro -macro_name [$bank3 getName] -location [list [expr {$east_edge - $bank_width}] [expr {$top - $bank_height}]] -orientation R0
+place_macro -macro_name [$fifo getName] -location [list $left $center_y] -orientation R0
+# The plan stands 60 um below bank3's halo, which leaves bank3 the band for its
+# capture and access registers (flow/global_place.tcl).
+set plan_x [expr {$center_x + 2 * $halo}]
+set plan_y [expr {$top - $bank_height - 2 * $halo - 60.0 - $plan_height}]
+place_macro -macro_name [$plan getName] -location [list $plan_x $plan_y] -orientation R0
+set north_span [list [expr {$left + $bank_width}] [expr {$right - $bank_width}]]
+set south_span $north_span
+set west_span [list [expr {$center_y - 200.0}] $center_y]
+puts "FLOORPLAN corners"
 set core [$block getCoreArea]
 foreach inst [list $bank0 $bank1 $bank2 $bank3 $plan $fifo] {
   $inst setPlacementStatus FIRM
