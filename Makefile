@@ -292,9 +292,10 @@ scan-shift-bad: $(STAGES)/5_2_stitch.odb
 	grep -E '^SCAN SHIFT FAIL: .*shift FAILED' $(LOGS)/scan_shift_bad.log
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, every check of the sign-off tool in
-# both modes at every corner, then the project's own checks on the final views.
-# Each part runs even when an earlier one fails, and the target fails if any did.
+# From a clean checkout: the flow to GDS, the hand-off views, every check of the
+# sign-off tool in both modes at every corner, then the project's own checks on
+# the final views and the views against the layout. Each part runs even when an
+# earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/ikaite_eq
 SIGNOFF_ARGS ?=
 FINAL = $(STAGES)/9_final
@@ -302,9 +303,11 @@ FINAL = $(STAGES)/9_final
 signoff: $(FINAL).gds
 	@mkdir -p $(REPORTS)
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/ikaite_eq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff.txt || status=1; \
 	grep -q '^SIGNOFF PASS' $(REPORTS)/signoff.txt || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # The project's own checks on the final database, its SPEF and its netlist.
@@ -337,7 +340,12 @@ own-checks: $(FINAL).gds
 # flow. The scripts stop when a file of build/flow/stages is missing.
 HANDOFF = build/handoff
 HANDOFF_LIBS ?= $(HANDOFF)/lib
-.PHONY: handoff handoff-check handoff-check-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-views
+# The committed LEF and Liberty views are copies of the built ones, made here.
+handoff-views:
+	cp $(HANDOFF)/lef/ikaite_eq.lef lef/
+	cp $(HANDOFF)/lib/ikaite_eq_*.lib lib/
+
 handoff:
 	@mkdir -p $(HANDOFF)
 	$${PYTHON_EXE:-python3} scripts/handoff/build.py | tee $(HANDOFF)/handoff.txt

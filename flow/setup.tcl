@@ -59,3 +59,141 @@ proc sram_instances {master} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+
+# SRAM REGISTERS
+# A read capture register takes an SRAM output on its D pin through buffers,
+# inverters and delay cells only. An access register reaches the SRAM's inputs
+# through logic alone and no other SRAM's. Both belong to the unit that holds
+# the SRAM, so that the tap file's save copies stay beside the update logic.
+proc pass_through {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] || [string match {sg13g2_dlygate*} $master]}]
+}
+
+proc is_register {inst} {
+  return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[pass_through $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[net_loads [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc logic_sources {net} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    set inst [net_driver $current]
+    if {$inst eq "" || [[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} {
+      lappend found $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc macros_reached {register} {
+  set found {}
+  set pending {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend found $inst
+      } elseif {![is_register $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc sram_registers {macro} {
+  set unit [lindex [split [$macro getName] .] 0]
+  set capture {}
+  set candidates {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      foreach load [net_loads $net] {
+        if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D" && [string match $unit.* [[$load getInst] getName]]} {
+          lappend capture [$load getInst]
+        }
+      }
+    } elseif {[$iterm isInputSignal] && ![string match *_CLK [[$iterm getMTerm] getName]]} {
+      lappend candidates {*}[logic_sources $net]
+    }
+  }
+  set access {}
+  foreach register [lsort -unique $candidates] {
+    if {[string match $unit.* [$register getName]] && [macros_reached $register] eq [list $macro]} {
+      lappend access $register
+    }
+  }
+  return [list [lsort -unique $capture] $access]
+}
+
+proc sram_pin_map {macro} {
+  set pins [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      foreach load [net_loads $net] {
+        dict lappend pins [$load getInst] $iterm
+      }
+    } elseif {[$iterm isInputSignal]} {
+      foreach source [logic_sources $net] {
+        dict lappend pins $source $iterm
+      }
+    }
+  }
+  return $pins
+}
