@@ -198,8 +198,9 @@ early: $(EARLY_ODB)
 # Every landing: the sign-off tool's function checks, the model's own tests,
 # the flow through global placement with its checks, the early sign-off run on
 # that database, and the floorplan and SRAM fan-in checks on their bad cases.
+# The goals are left to the whole run, since the outline's need a layout.
 ci:
-	signoff run signoff/ikaite_eq.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_function
+	signoff run signoff/ikaite_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early EARLY_ODB=$(STAGES)/5_1_global.odb

@@ -2,8 +2,9 @@ Design review
 ======
 The plan was reviewed against the requirements before design work began, by reading only, for faults in normal
 operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan added
-DR-12 to DR-14 and DR-16 to DR-18. Each fault below has its failing case, the fix and the test or run that covers
-it. Bench runs are named by their ``+test`` argument.
+DR-12 to DR-14 and DR-16 to DR-18, and a reading of the signed-off design added DR-19 to DR-24. Each fault
+below has its failing case, the fix and the test or run that covers it. Bench runs are named by their ``+test``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +139,19 @@ it. Bench runs are named by their ``+test`` argument.
      - Every reset asserts and releases on an edge of its own clock (two-flop synchronizers without asynchronous
        clear), so every register in the fan-in of an SRAM address, data, enable or access-mux select takes a reset
        that asserts on a clock edge. The minimum reset length grows to 50 ns.
-     - the ``sram_fanin`` rule of the floorplan check, a structural rule over the whole fan-in; bench
-       ``reset_edges`` (each reset at exactly 50 ns, alone and together, in every clk_fe and clk_eq
-       cycle of a FIFO transfer)
+     - ``scripts/check_sram_fanin.tcl`` (``make check-sram-fanin``, in CI and the own checks): every clear and set
+       in the whole fan-in of the SRAM inputs comes from registers of its own clock. It fails on the frozen netlist
+       (5,038 clears behind the asynchronously asserted synchronizers) and on its bad case, and passes on the new
+       netlist. The SRAM enables are registers with a synchronous reset, so they fall at the first edge after the
+       internal reset asserts, and the clear-to-output paths of the other registers need no timing. Bench
+       ``reset_edges`` (each reset at exactly 50 ns, alone and together, in every clk_fe and clk_eq cycle of a FIFO
+       transfer)
    * - DR-17
      - high
      - A context whose bank words hold power estimates of 0 or 1, written by BANK_WRITE or never trained, is restored
-       with training on. L(p) = 0 gives a shift of 0 at a step of 8 or less, so the first updates add the full
-       error-times-sample product and the taps saturate.
+       with training on. An estimate of 0 gives the largest shift once, and the next one (q >> avg, 64 for a sample
+       power of 4096 and avg 6) has its leading one six bits low, so the step is 64 times too large and the loop
+       gain reaches 8. An estimate of 1 does the same at once.
      - The leading-one position in the step shift is floored at F = ``INIT_POWER[19:16]`` (reset value 10), set a
        little below the lowest expected sample power. Generator writes of ``INIT_POWER`` keep F at 10, except one
        deliberate F = 0 case.
@@ -163,3 +169,46 @@ it. Bench runs are named by their ``+test`` argument.
        together.
      - bench ``strobes`` (five replaced pairs 5 to 21 cycles apart and one single switch, each after the engine has
        drained, then a read-back of the saved contexts)
+   * - DR-19
+     - medium
+     - After ``fe_rst_n`` alone the bench compared outputs only from the first restored symbol, so the symbols
+       delivered around the flush and the taps left by it were never checked.
+     - The interface specification states which old symbols are delivered, bounds their count, and gives the taps
+       that each count leaves. The generator writes one continuation per count, and the bench compares every output
+       against the continuation of the count it saw.
+     - bench ``reset_fe``, ``reset_both``, ``mixed`` and ``reset_edges``
+   * - DR-20
+     - medium
+     - The symbol at which a register write takes effect during traffic was left open, and no run wrote a register
+       or a memory word while the engine ran.
+     - The interface specification gives, for each register class, the edge from which a write is used and the
+       bounds where the order is free. Writes to read-only and unlisted addresses are ignored.
+     - bench ``config`` segment 5 (every register class and both memories written and read during traffic); not
+       covered: a write to the context or entry of a pending switch, and writes that land exactly on the bounding
+       edges
+   * - DR-21
+     - medium
+     - The reset requirements (each reset alone in mid-traffic, an access in the first cycle after each reset, each
+       reset at its minimum length alone and together, from a random start state, in each cycle of a transfer
+       between the clocks) had no run of their own.
+     - doc/verification.rst maps each requirement to its run. The new run covers the ones that were missing.
+     - bench ``reset_edges``; sign-off gatesim for the random start states of the power-on reset
+   * - DR-22
+     - low
+     - flow/floorplan.tcl derived the core from the synthesized area on every run, so a netlist changed after freeze
+       moved the frozen outline.
+     - The die and the core are numbers in the script. Their derivation stays in the design specification.
+     - sign-off goals ``die_area_um2`` and ``die_aspect``, and the floorplan check
+   * - DR-23
+     - medium
+     - The worst func path at the slow corner (+0.045 ns) ran from ``bank3`` ``A_DOUT[10]`` through four buffers to a
+       capture register 857 um away. The banks' capture registers stood up to 1,376 um and their access registers up
+       to 1,993 um from their pins.
+     - Each SRAM's capture and access registers are held in a band in front of its pins during global placement.
+     - ``scripts/sram_paths.tcl`` before and after, and sign-off slack at the slow corner
+   * - DR-24
+     - low
+     - The own checks' bad cases ran only as make targets, so the sign-off run never planted them.
+     - Each bad case, and the SRAM fan-in rule's, is a ``[[fault]]`` of the sign-off configuration, the slow scan
+       case at a release only.
+     - sign-off faults
