@@ -21,10 +21,11 @@ proc microns {value} {
 
 # TARGETS
 set start_utilization 54.0
-# The outline is rounded up to whole sites and rows, so the start may fall up to
-# one point short. Scan flops (15 um2 more per flop), the buffers that replace
-# ABC's and setup repair then add cells. At placement we allow 14 points above the
-# start, which leaves room for the clock tree and hold buffers below 75%.
+# The outline was rounded up to whole sites and rows and then frozen, so a
+# netlist changed after freeze may start up to one point either side of 54%.
+# Scan flops (15 um2 more per flop), the buffers that replace ABC's and setup
+# repair then add cells. At placement we allow 14 points above the start, which
+# leaves room for the clock tree and hold buffers below 75%.
 set start_tolerance 1.0
 set placed_allowance 14.0
 set aspect_target 1.5
@@ -78,7 +79,7 @@ if {$start_cell eq "NULL" || $start_macro eq "NULL"} {
   fail utilization "the design carries no start area from the floorplan"
 } else {
   set start [expr {100.0 * ([$start_cell getValue] + [$start_macro getValue]) / $core_area}]
-  if {$start > $start_utilization || $start < $start_utilization - $start_tolerance} {
+  if {abs($start - $start_utilization) > $start_tolerance} {
     fail utilization [format "start %.2f%% is not within %.0f point of %.0f%%" $start $start_tolerance $start_utilization]
   } elseif {$utilization < $start || $utilization > $start + $placed_allowance} {
     fail utilization [format "%.1f%% placed, start %.2f%%, allowance %.0f points" $utilization $start $placed_allowance]
