@@ -10,13 +10,16 @@ load_stage 4_pdn
 # placed around them, then freed for the legalizer. Fences are left out: the
 # global placer diverges with them (GPL-0304), and the legalizer then pushes
 # every other cell out of the bands, which scattered the logic around them.
+# The FIFO gets no band: its read capture registers sit beside its pins
+# already, and a band there drew the engine's nets over the macro, where about
+# 200 shorts with its Metal4 supply pins did not route away.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo 20.0
 set density 0.5
 set banded {}
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+  if {![[$macro getMaster] isBlock] || [[$macro getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
   lassign [sram_registers $macro] capture access
   set area 0.0
   foreach inst [concat $capture $access] {
