@@ -256,8 +256,10 @@ if {$left > 0 || $setup_open || $hold_open} {
   global_route -start_incremental
   set sram_buffered [dict create]
   buffer_sram_pins 0.95
+  # Sizing only: buffering here builds trees from the first pass's global
+  # routes, and one that missed a pin stopped the pass (RSZ-0074).
   if {$setup_open} {
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -sequence "sizeup"
   }
   if {$hold_open} {
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
