@@ -495,6 +495,7 @@ module ikaite_eq_tb;
   int     eq_settle = 0;
   int     fe_fallen = 0;                 // clk_fe edges since a reset pin fell, while it is low
   int     eq_fallen = 0;
+  bit     eq_reset_acted = 1'b0;      // the power-on reset has reached the core
   int     overrun_samples = 0;
   int     overrun_bytes = 0;
   longint eq_fall_ps = -1;
@@ -1121,6 +1122,10 @@ module ikaite_eq_tb;
       if (eq_settle < 1000)
         eq_settle++;
     end
+    // From power-on the outputs are free until the internal reset asserts, at
+    // the third edge with the pin low, so no transfer counts before it.
+    if (eq_fallen >= 3)
+      eq_reset_acted = 1'b1;
     if (eq_fallen >= 3 && (sym_tvalid || cfg_out_tvalid))
       fail($sformatf("sym_tvalid %0d cfg_out_tvalid %0d at edge %0d, %0d edges into eq_rst_n", sym_tvalid,
                      cfg_out_tvalid, k, eq_fallen));
@@ -1139,7 +1144,7 @@ module ikaite_eq_tb;
     new_head = sym_tvalid && !symbol_held;
     if (new_head)
       head_appear = k - 1;
-    if (sym_tvalid && sym_tready) begin
+    if (sym_tvalid && sym_tready && eq_reset_acted) begin
       check_symbol(sym_tuser, sym_tdata, head_appear);
       last_progress = k;
     end
@@ -1153,7 +1158,7 @@ module ikaite_eq_tb;
     // answer hold
     if (answer_held && eq_settle > 0 && (!cfg_out_tvalid || {cfg_out_tlast, cfg_out_tdata} !== held_answer))
       fail($sformatf("cfg_out changed while cfg_out_tready was low at edge %0d", k));
-    if (cfg_out_tvalid && cfg_out_tready) begin
+    if (cfg_out_tvalid && cfg_out_tready && eq_reset_acted) begin
       check_answer(cfg_out_tdata, cfg_out_tlast);
       last_progress = k;
     end
