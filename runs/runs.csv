@@ -14,3 +14,4 @@ global_route_repair,2026-12-24,uncommitted,global route,-0.078,-0.95,0.021,0,not
 route_final,2026-12-24,uncommitted,routed,0.048,0.00,-0.069,0,0,1535400
 signoff_first,2026-12-24,c6e7f10,sign-off (layout and timing checks),-0.448,,-0.111,0,0,1016922
 signoff_full,2026-12-24,a70fe05,full sign-off in both modes (SIGNOFF PASS),0.045,0.00,0.042,0,0,1019468
+closure,2026-12-25,ddd729f,full sign-off in both modes (SIGNOFF FAIL: gatesim bench power-on window, 5 pins over load),0.023,0.00,0.038,0,0,1018359
