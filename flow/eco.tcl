@@ -19,7 +19,8 @@ read_db $stage_dir/$input_stage.odb
 read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use [get_lib_cells [lmap c $dont_use_cells {string cat */ $c}]]
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_dir $report_dir/eco_$mode
@@ -130,6 +131,114 @@ proc buffer_sram_pins {share} {
   return $inserted
 }
 
+# LOADS OF STANDARD CELLS
+# repair_design judges loads on wires that it estimates, which read lower than
+# the extracted ones (the slow corner's capacitance is scaled by 1.12), so on
+# the route of 1e444a1 it left five long nets over the 0.3 pF limit of their
+# X1 drivers at the slow corner, up to 0.353 pF (run closure). Each standard
+# cell whose extracted load is above a share of its own limit is sized up to
+# the next drive of its family, whose limit is twice as large; a cell without
+# a larger drive gets a buffer beside it that drives all its loads. The
+# limits are the slow Liberty's, the same at every corner.
+set cap_limits [dict create]
+set cap_default 0.3
+set cell ""
+set lib_file [open $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach line [split [read $lib_file] \n] {
+  if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+    set cap_default $value
+  } elseif {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+  } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+    if {![dict exists $cap_limits $cell] || $value < [dict get $cap_limits $cell]} {
+      dict set cap_limits $cell $value
+    }
+  }
+}
+close $lib_file
+proc cap_limit {master} {
+  if {[dict exists $::cap_limits $master]} {
+    return [dict get $::cap_limits $master]
+  }
+  return $::cap_default
+}
+set cap_buffer_index 0
+proc repair_loads {share} {
+  # The design limit below the smallest cell limit lists every pin that may be
+  # over its share; each is then judged against its own cell's limit.
+  set_max_capacitance [expr {$::cap_default * $share}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_capacitance 100 [current_design]
+  set sized 0
+  set buffered 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+([-0-9.]+)\s+\S+\s+\(VIOLATED\)} $line -> name load]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$inst isFixed]} continue
+    set limit [cap_limit $master]
+    if {$load <= $limit * $share} continue
+    set larger ""
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+      foreach candidate {2 3 4 8 16} {
+        if {$candidate <= $drive || [lsearch -exact $::dont_use_cells ${family}_$candidate] >= 0} continue
+        set found [get_lib_cells -quiet */${family}_$candidate]
+        if {$found ne "" && [cap_limit ${family}_$candidate] * $share >= $load} {
+          set larger [lindex $found 0]
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [get_cells [$inst getName]] $larger
+      puts [format "ECO load %s %.3f pF over %.2f of %.2f pF: %s to %s" $name $load $share $limit $master [get_name $larger]]
+      incr sized
+    } else {
+      set sta_net [get_nets -of_objects $pin]
+      set loads {}
+      foreach other [get_pins -of_objects $sta_net] {
+        if {[sta::pin_direction $other] eq "input"} {
+          lappend loads $other
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      set buffer_name load_buffer_${::mode}_$::cap_buffer_index
+      insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net $sta_net -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      puts [format "ECO load %s %.3f pF over %.2f of %.2f pF: %s" $name $load $share $limit $buffer_name]
+      incr ::cap_buffer_index
+      incr buffered
+    }
+  }
+  puts "ECO loads over [expr {round($share * 100)}]% of their limit: $sized sized up, $buffered buffered"
+  return [expr {$sized + $buffered}]
+}
+proc loads_over {share} {
+  set_max_capacitance [expr {$::cap_default * $share}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_capacitance 100 [current_design]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+([-0-9.]+)\s+\S+\s+\(VIOLATED\)} $line -> name load]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {$load > [cap_limit [[$inst getMaster] getName]] * $share} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # REPAIR
 # Electrical limits first, then setup, then hold at every corner with a margin
 # for what the final routing of the new cells adds.
@@ -163,8 +272,11 @@ if {$mode eq "func"} {
   }
   puts "ECO [llength $diodes] antenna diodes kept out of electrical repair"
 
+  repair_loads 0.85
   buffer_sram_pins 0.85
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+} else {
+  repair_loads 0.85
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 # Hold buffers land at SRAM inputs too, on wires that are not routed yet.
@@ -241,10 +353,12 @@ proc worst {kind} {
   return $worst
 }
 set left [dict size [sram_pin_violators 1.0]]
+set loads_open [loads_over 0.95]
 set setup_open [expr {$mode eq "func" && [worst -max] < 0.0}]
 set hold_open [expr {[worst -min] < 0.0}]
-puts [format "ECO after routing: %d SRAM pins over their limits, setup WNS %.3f, hold WNS %.3f" $left [worst -max] [worst -min]]
-if {$left > 0 || $setup_open || $hold_open} {
+puts [format "ECO after routing: %d SRAM pins over their limits, %d cell loads over 95%% of theirs, setup WNS %.3f, hold WNS %.3f" \
+  $left $loads_open [worst -max] [worst -min]]
+if {$left > 0 || $loads_open > 0 || $setup_open || $hold_open} {
   set before [signatures]
   remove_fillers
   set locked {}
@@ -256,6 +370,7 @@ if {$left > 0 || $setup_open || $hold_open} {
   global_route -start_incremental
   set sram_buffered [dict create]
   buffer_sram_pins 0.95
+  repair_loads 0.95
   # Sizing only: buffering here builds trees from the first pass's global
   # routes, and one that missed a pin stopped the pass (RSZ-0074).
   if {$setup_open} {
@@ -269,7 +384,7 @@ if {$left > 0 || $setup_open || $hold_open} {
   read_extraction $stage_dir/$output_stage.odb after_pass2
   report_slack after_pass2
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  puts [format "ECO after the second pass: %d SRAM pins over their limits, setup WNS %.3f, hold WNS %.3f" \
-    [dict size [sram_pin_violators 1.0]] [worst -max] [worst -min]]
+  puts [format "ECO after the second pass: %d SRAM pins over their limits, %d cell loads over theirs, setup WNS %.3f, hold WNS %.3f" \
+    [dict size [sram_pin_violators 1.0]] [loads_over 1.0] [worst -max] [worst -min]]
 }
 report_design_area
