@@ -274,9 +274,7 @@ if {$mode eq "func"} {
 
   repair_loads 0.85
   buffer_sram_pins 0.85
-  # Pin swaps are allowed: they add no net, so the extracted parasitics stay
-  # valid for the nets that they reconnect.
-  repair_timing -setup -setup_margin 0.05
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 } else {
   repair_loads 0.85
 }
@@ -373,14 +371,10 @@ if {$left > 0 || $loads_open > 0 || $setup_open || $hold_open} {
   set sram_buffered [dict create]
   buffer_sram_pins 0.95
   repair_loads 0.95
-  # Sizing and pin swaps only: buffering here builds trees from the first
-  # pass's global routes, and one that missed a pin stopped the pass
-  # (RSZ-0074). On the route of fa25156 sizing alone left the slow corner at
-  # -0.018 ns on tap_store.live[0].saved[5], whose worst stage, a nand2_2 at
-  # the largest drive of its family, drives 0.126 pF; four pin swaps on that
-  # path took it to +0.049 ns before rerouting.
+  # Sizing only: buffering here builds trees from the first pass's global
+  # routes, and one that missed a pin stopped the pass (RSZ-0074).
   if {$setup_open} {
-    repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -sequence "sizeup"
   }
   if {$hold_open} {
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
