@@ -239,6 +239,71 @@ proc loads_over {share} {
   return $count
 }
 
+# WEAK DRIVERS
+# On the closure route the worst setup paths at the slow corner, from the
+# engine's lane 0 to tap_store, spend 0.53 ns in one nand2_2, the largest
+# drive of its family, that drives 0.126 pF of placement buffers spread over
+# 420 um. repair_timing would buffer such a net, but its trees from the
+# incremental global routes fail there (RSZ-0075), and sizing has nothing
+# larger. A logic cell on a path under the given slack whose own delay is over
+# a bound, and that has no larger drive, gets an sg13g2_buf_8 beside it that
+# drives all its loads.
+set weak_buffer_index 0
+proc has_larger_drive {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+    return 0
+  }
+  foreach candidate {2 3 4 8 16} {
+    if {$candidate > $drive && [lsearch -exact $::dont_use_cells ${family}_$candidate] < 0 \
+        && [dict exists $::cap_limits ${family}_$candidate]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc buffer_weak_drivers {slack_limit delay_limit} {
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $slack_limit -sort_by_slack] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set iterm ""
+      catch {set iterm [sta::sta_to_db_pin $pin]}
+      if {$previous ne "" && [sta::pin_direction $pin] eq "output" && $iterm ne "" && $iterm ne "NULL"} {
+        set delay [expr {$arrival - $previous}]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$delay > $delay_limit && ![[$inst getMaster] isBlock] && ![regexp {^sg13g2_(buf|inv|dly|clkbuf|clkinv)} $master] \
+            && ![has_larger_drive $master]} {
+          dict set drivers [get_full_name $pin] [list $pin $delay $master]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  dict for {name entry} $drivers {
+    lassign $entry pin delay master
+    set sta_net [get_nets -of_objects $pin]
+    set loads {}
+    foreach other [get_pins -of_objects $sta_net] {
+      if {[sta::pin_direction $other] eq "input"} {
+        lappend loads $other
+      }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set buffer_name weak_buffer_${::mode}_$::weak_buffer_index
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -net $sta_net -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "ECO weak driver %s (%s, %.3f ns, %d loads): %s" $name $master $delay [llength $loads] $buffer_name]
+    incr ::weak_buffer_index
+  }
+  return [dict size $drivers]
+}
+
 # REPAIR
 # Electrical limits first, then setup, then hold at every corner with a margin
 # for what the final routing of the new cells adds.
@@ -274,6 +339,7 @@ if {$mode eq "func"} {
 
   repair_loads 0.85
   buffer_sram_pins 0.85
+  buffer_weak_drivers 0.05 0.3
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 } else {
   repair_loads 0.85
@@ -374,6 +440,7 @@ if {$left > 0 || $loads_open > 0 || $setup_open || $hold_open} {
   # Sizing only: buffering here builds trees from the first pass's global
   # routes, and one that missed a pin stopped the pass (RSZ-0074).
   if {$setup_open} {
+    buffer_weak_drivers 0.05 0.3
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap -sequence "sizeup"
   }
   if {$hold_open} {
