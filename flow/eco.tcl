@@ -247,7 +247,8 @@ proc loads_over {share} {
 # incremental global routes fail there (RSZ-0075), and sizing has nothing
 # larger. A logic cell on a path under the given slack whose own delay is over
 # a bound, and that has no larger drive, gets an sg13g2_buf_8 beside it that
-# drives all its loads.
+# drives all its loads, one or many: on the route of bf4a595 the worst path
+# ended in a nand3_1 that took 0.67 ns to drive one register 0.054 pF away.
 set weak_buffer_index 0
 proc has_larger_drive {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
@@ -292,7 +293,6 @@ proc buffer_weak_drivers {slack_limit delay_limit} {
         lappend loads $other
       }
     }
-    if {[llength $loads] < 2} continue
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set buffer_name weak_buffer_${::mode}_$::weak_buffer_index
     insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -net $sta_net -load_pins $loads \
@@ -403,13 +403,13 @@ read_extraction $stage_dir/$output_stage.odb after
 report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# SECOND PASS
-# What the final wires still leave open is repaired once more on their own
-# extraction: SRAM pins over their limits get their buffers, and setup (func)
-# or hold is repaired where it fails at any corner. On the route of 249e719 the
-# first round ended 0.021 ns short of setup at the slow corner, on an SRAM read
-# path that its new output buffer had lengthened. Only the nets that this
-# touches are routed again.
+# LATER PASSES
+# What the final wires still leave open is repaired again on their own
+# extraction, in up to three more passes: SRAM pins over their limits get
+# their buffers, and setup (func) or hold is repaired where it fails at any
+# corner. On the route of 249e719 the first round ended 0.021 ns short of setup
+# at the slow corner, on an SRAM read path that its new output buffer had
+# lengthened. Only the nets that a pass touches are routed again.
 proc worst {kind} {
   set worst ""
   foreach corner $::corners {
@@ -418,13 +418,14 @@ proc worst {kind} {
   }
   return $worst
 }
-set left [dict size [sram_pin_violators 1.0]]
-set loads_open [loads_over 0.95]
-set setup_open [expr {$mode eq "func" && [worst -max] < 0.0}]
-set hold_open [expr {[worst -min] < 0.0}]
-puts [format "ECO after routing: %d SRAM pins over their limits, %d cell loads over 95%% of theirs, setup WNS %.3f, hold WNS %.3f" \
-  $left $loads_open [worst -max] [worst -min]]
-if {$left > 0 || $loads_open > 0 || $setup_open || $hold_open} {
+for {set pass 2} {$pass <= 4} {incr pass} {
+  set left [dict size [sram_pin_violators 1.0]]
+  set loads_open [loads_over 0.95]
+  set setup_open [expr {$mode eq "func" && [worst -max] < 0.0}]
+  set hold_open [expr {[worst -min] < 0.0}]
+  puts [format "ECO before pass %d: %d SRAM pins over their limits, %d cell loads over 95%% of theirs, setup WNS %.3f, hold WNS %.3f" \
+    $pass $left $loads_open [worst -max] [worst -min]]
+  if {!($left > 0 || $loads_open > 0 || $setup_open || $hold_open)} break
   set before [signatures]
   remove_fillers
   set locked {}
@@ -446,12 +447,12 @@ if {$left > 0 || $loads_open > 0 || $setup_open || $hold_open} {
   if {$hold_open} {
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
   }
-  legalize_and_route $locked $before ${output_stage}_pass2
+  legalize_and_route $locked $before ${output_stage}_pass$pass
   save_stage $output_stage
-  read_extraction $stage_dir/$output_stage.odb after_pass2
-  report_slack after_pass2
+  read_extraction $stage_dir/$output_stage.odb after_pass$pass
+  report_slack after_pass$pass
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  puts [format "ECO after the second pass: %d SRAM pins over their limits, %d cell loads over theirs, setup WNS %.3f, hold WNS %.3f" \
-    [dict size [sram_pin_violators 1.0]] [loads_over 1.0] [worst -max] [worst -min]]
 }
+puts [format "ECO at the end: %d SRAM pins over their limits, %d cell loads over theirs, setup WNS %.3f, hold WNS %.3f" \
+  [dict size [sram_pin_violators 1.0]] [loads_over 1.0] [worst -max] [worst -min]]
 report_design_area
