@@ -52,7 +52,8 @@ $(eval $(call hash_rule,global_route,$(SETUP) flow/global_route.tcl $(SDC) $(STA
 $(eval $(call hash_rule,route,$(SETUP) flow/route.tcl $(STAGES)/8_1_global_route.odb))
 $(eval $(call hash_rule,eco_func,$(SETUP) flow/eco.tcl $(SDC) $(STAGES)/8_route.odb))
 $(eval $(call hash_rule,eco_shift,$(SETUP) flow/eco.tcl $(SDC) $(STAGES)/8_2_eco.odb))
-$(eval $(call hash_rule,finish,$(SETUP) flow/finish.tcl $(SDC) $(STAGES)/8_3_eco.odb))
+$(eval $(call hash_rule,eco_electrical,$(SETUP) flow/eco_electrical.tcl $(SDC) $(STAGES)/8_3_eco.odb))
+$(eval $(call hash_rule,finish,$(SETUP) flow/finish.tcl $(SDC) $(STAGES)/8_4_eco.odb))
 
 # SYNTHESIS
 # ORFS's own stages up to and including synthesis.
@@ -83,6 +84,7 @@ $(eval $(call stage_rule,8_1_global_route,global_route,flow/global_route.tcl))
 $(eval $(call stage_rule,8_route,route,flow/route.tcl))
 $(eval $(call stage_rule,8_2_eco,eco_func,flow/eco.tcl,ECO_MODE=func))
 $(eval $(call stage_rule,8_3_eco,eco_shift,flow/eco.tcl,ECO_MODE=shift))
+$(eval $(call stage_rule,8_4_eco,eco_electrical,flow/eco_electrical.tcl))
 $(eval $(call stage_rule,9_final,finish,flow/finish.tcl))
 
 floorplan: $(STAGES)/2_floorplan.odb
@@ -95,7 +97,7 @@ cts: $(STAGES)/6_cts.odb
 repair: $(STAGES)/7_repair.odb
 global-route: $(STAGES)/8_1_global_route.odb
 route: $(STAGES)/8_route.odb
-eco: $(STAGES)/8_3_eco.odb
+eco: $(STAGES)/8_4_eco.odb
 final: $(STAGES)/9_final.odb
 
 # GDS

@@ -1,7 +1,7 @@
 set corners {slow typ fast}
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 8_3_eco
+load_stage 8_4_eco
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
