@@ -15,3 +15,10 @@ route_final,2026-12-24,uncommitted,routed,0.048,0.00,-0.069,0,0,1535400
 signoff_first,2026-12-24,c6e7f10,sign-off (layout and timing checks),-0.448,,-0.111,0,0,1016922
 signoff_full,2026-12-24,a70fe05,full sign-off in both modes (SIGNOFF PASS),0.045,0.00,0.042,0,0,1019468
 closure,2026-12-25,ddd729f,full sign-off in both modes (SIGNOFF FAIL: gatesim bench power-on window, 5 pins over load),0.023,0.00,0.038,0,0,1018359
+eco_c,2026-12-25,fa25156,func ECO round alone on the 8_route of run closure (load sizing),-0.009,-0.01,0.047,0,,
+eco_d,2026-12-25,8b21f18,func ECO round alone on the 8_route of run closure (with pin swaps),-0.051,-0.21,0.047,0,,
+eco_e,2026-12-25,bf4a595,func ECO round alone on the 8_route of run closure (weak-driver buffers),0.073,0.00,0.051,0,,
+trial_bf4a595,2026-12-25,bf4a595,full sign-off on the closure placement with the eco_e round (SIGNOFF FAIL: rebuilt),0.073,0.00,0.038,0,0,
+release_attempt,2026-12-25,e74de3a,full sign-off with --release (SIGNOFF FAIL: electrical slew 2 pins),0.075,0.00,0.050,0,0,1022705
+release,2026-12-25,096db29,full sign-off with --release in both modes (SIGNOFF PASS),0.075,0.00,0.050,0,0,1022775
+release_record,2026-12-25,096db29,full sign-off with --record on the release database (SIGNOFF PASS),0.075,0.00,0.050,0,0,1022775
