@@ -9,33 +9,34 @@ SG13G2 with six SRAM macros.
 
 ![Routed layout: Metal2 to TopMetal1 over the six SRAMs, with the engine and the clock root in the crowded center column](doc/images/routed.png)
 
-The picture is the final GDS of run `closure` (Metal2 blue, Metal3 green, Metal4 red, Metal5 purple,
+The picture is the final GDS of run `release` (Metal2 blue, Metal3 green, Metal4 red, Metal5 purple,
 TopMetal1 grey, SRAM outlines yellow), made by `make picture-routed`. `make picture` draws the placed database
 (doc/images/placed.png, run `place_operands`).
 
 ## Status
 
-The design is **not signed off** at present. Run `closure` (runs/closure.rst) built the flow to GDS from a clean
-checkout on commit 1e444a1 and ran `signoff` (version 1.6d) on commit ddd729f with every check in the func and
-shift modes at the slow, typical and fast corners: **SIGNOFF FAIL**, 28 checks passed, failed gatesim and
-electrical. The project's own checks (7 of 7) and the check of the hand-off views against the layout passed on
-the same database.
+**Release 1.0 is commit 096db29.** On that commit `make signoff SIGNOFF_ARGS=--release` ran `make handoff`, the
+sign-off command `signoff` (version 1.6d) with `--release`, every check in the func and shift modes at the slow,
+typical and fast corners, then `make own-checks` and `make handoff-check`, and passed: **SIGNOFF PASS** (run
+`release`, runs/release.rst), 32 checks passed and 2 not applicable (frozen: the configuration freezes nothing;
+levels: no macro is a hardened block), the project's own checks 7 of 7, the views within 20 ps of the layout.
+`signoff run --record` on the same database (run `release_record`, SIGNOFF PASS, 31 passed, with the kit's extra
+DRC rules that the release run leaves out) wrote runs/signoff.csv.
 
-- electrical: five pins exceed the 300 fF load limit at the slow corner (worst 352.8 fF), one at typ. They are
-  listed in signoff/pending until an ECO round repairs them.
-- gatesim: from random and all-ones start states the bench took a symbol and an answer byte in the two edges
-  before the power-on reset acts, which the interface specification leaves free. The bench now waits for the
-  reset to act; `signoff run --only design,bench,gatesim` on the
-  same database then passed gatesim, 24 of 24 items. A whole run with that bench is still to come.
-- The release run (`--release`) has not run yet: the command refuses it together with `--record`.
-
-The last signed-off run is `signoff_full` on commit a70fe05 (runs/signoff_full.rst), before the changes below.
+The release database was **not** built by one `make signoff` from a clean checkout, which a release asks for. A
+clean checkout of bf4a595 built it through detailed routing; the ECO rounds of 57c868c and the electrical ECO stage
+of d658501 then ran in the same build, since stages rerun when their inputs' content changes; the Liberty views of
+that database were committed as 096db29, and the passing run followed in the same build. The flow does not yet
+repeat from run to run: two global placements from one database differ unless address-space randomization is off
+(`setarch -R`), so a second clean build would place differently, and its Liberty views need not match the committed
+ones within sign-off's 0.5 ps or 1% (how far placement alone moves them was not measured). The open step is in
+signoff/pending and under "Open" below.
 
 **RTL freeze** is declared at commit f5668cb. Two RTL changes followed, each for a review row (doc/design_review.rst):
 every reset now asserts and releases on an edge of its own clock (DR-16, minimum reset length 50 ns), and the
 step shift floors the power estimate's leading one at `INIT_POWER[19:16]` (DR-17).
 
-The block has one level, so flat timing is the level's own. Figures below come from run `closure` unless the
+The block has one level, so flat timing is the level's own. Figures below come from run `release` unless the
 source says otherwise.
 
 | Target | Limit | Measured | Source | State |
@@ -44,25 +45,30 @@ source says otherwise.
 | Cycles per symbol | 4 at four lanes | 4.000 (excess 0) | sign-off bench, workload run | met |
 | Tap-update loop | at most 20 cycles | 17 | sign-off bench, workload run | met |
 | Strobe to restored taps in use | at most 8 cycles | 8 (worst of phases E = -4 to +4) | sign-off bench, switch_idle run | met |
-| Coverage | 90% of lines and branches | passed | sign-off coverage; also in `make ci` | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed | sign-off mutants; also in `make ci` | met |
-| Gate-level simulation | every run from random starts | failed in run closure on the bench's power-on window; 24 of 24 with the corrected bench (`--only design,bench,gatesim`) | sign-off gatesim | met in a partial run |
-| Setup, both modes, every corner | WNS 0, TNS 0 | func +0.023 / +1.688 / +2.019 ns, shift +24.016 / +27.160 / +28.915 ns (slow / typ / fast), TNS 0 | sign-off slack | met |
-| Hold, both modes, every corner | WNS 0, TNS 0 | func and shift +0.187 / +0.104 / +0.038 ns, TNS 0 | sign-off slack | met |
-| Port skew | 0.5 ns func, 1.2 ns shift | 0.188 ns | sign-off clocks | met |
-| Clock skew and insertion, every clock, mode and corner | 0.6 ns and 2.7 ns | clk_eq 0.452 ns and 2.562 ns func, 2.625 ns shift; clk_fe 0.031 ns and 2.437 ns shift (slow, worst) | scripts/clock_report.py on the final SPEF | met |
-| Clock-pin slew at typ | 150 ps | 91 ps | sign-off clocks | met |
-| Slew and load | Liberty and SRAM limits | 5 pins over 300 fF at slow (worst 352.8 fF), 1 at typ | sign-off electrical | open, in signoff/pending |
+| Coverage | 90% of lines and branches | 99.66% of lines, 97.78% of branches | sign-off coverage; also in `make ci` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants; also in `make ci` | met |
+| Gate-level simulation | every run from random starts | 24 of 24 (synthesized and final netlists, seeds 1 to 3 and all ones) | sign-off gatesim | met |
+| Setup, both modes, every corner | WNS 0, TNS 0 | func +0.075 / +1.755 / +1.996 ns, shift +24.219 / +27.246 / +28.976 ns (slow / typ / fast), TNS 0 | sign-off slack | met |
+| Hold, both modes, every corner | WNS 0, TNS 0 | func +0.169 / +0.113 / +0.050 ns, shift +0.169 / +0.113 / +0.050 ns, TNS 0 | sign-off slack | met |
+| Port skew | 0.5 ns func, 1.2 ns shift | 0.109 ns func, 0.183 ns shift (slow) | sign-off clocks | met |
+| Clock skew and insertion, every clock, mode and corner | 0.6 ns and 2.7 ns | clk_eq 0.486 ns and 2.594 ns func, 2.639 ns shift; clk_fe 0.029 ns and 2.392 ns shift (slow, worst) | scripts/clock_report.py on the final SPEF | met |
+| Clock-pin slew at typ | 150 ps | 115 ps | sign-off clocks | met |
+| Slew and load | Liberty and SRAM limits | none over; closest SRAM A_DIN[9] 0.501 ns (limit 0.595), A_DOUT[21] 58.0 fF (limit 64) | sign-off electrical | met |
 | Scan shift through every chain | all 8 pass | 8 of 8 (5,920 flops) on the final database | `make own-checks` | met |
 | No control output unknown after reset | none | none, on the RTL and the final netlist | `make own-checks` | met |
 | SRAM fan-in clears on their own clock | every clear | 5,051 live clears over 5,744 registers | `make own-checks` | met |
-| Hand-off views against the layout | 20 ps | worst 0.014 ns over five views | `make handoff-check` | met |
-| Hold buffers | under 8% of cell area | 1.11% (690: crossing 0, macro pin 585, scan 91, other 14) | scripts/hold_report.tcl | met |
-| Static IR drop | under 3% per rail | 0.174% (2.09 mV) | sign-off ir | met |
-| Power | record | 91.05 mW at typ on the workload run (clock 32.9 mW) | sign-off power | recorded |
-| DRC and LVS | clean | 0 markers; LVS 12 of 12 | sign-off drc, lvs | met |
+| Hand-off views against the layout | 20 ps | worst 0.016 ns over five views | `make handoff-check` | met |
+| Hold buffers | under 8% of cell area | 1.25% (785: crossing 0, macro pin 586, scan 153, other 46) | scripts/hold_report.tcl | met |
+| Static IR drop | under 3% per rail | 0.131% (1.57 mV) | sign-off ir | met |
+| Power | record | 90.96 mW at typ on the workload run (clock 32.6 mW) | sign-off power | recorded |
+| DRC and LVS | clean | 0 markers over 590 rules (862 with the kit's extra rules in run release_record); LVS 12 of 12 | sign-off drc, lvs | met (density not checked) |
 | Logic cells at 3, 4 and 5 lanes | record (planned 27,000) | 45,073 / 53,626 / 53,626 at first synthesis, 54,994 now | runs/synth_lanes.rst, sign-off size | recorded |
-| Outline | fixed at freeze from 54% start, 1.5:1 | core 1,880.64 x 1,254.96 um (1.499:1), die 1,913.28 x 1,285.20 um (2,458,947 um2, 1.489:1), 54.19% at start, 65.1% placed | sign-off goals and placement, floorplan check | met |
+| Outline | fixed at freeze from 54% start, 1.5:1 | core 1,880.64 x 1,254.96 um (1.499:1), die 1,913.28 x 1,285.20 um (2,458,947 um2, 1.489:1), 54.19% at start, 65.3% placed | sign-off goals and placement, floorplan check | met |
+
+Open:
+
+- Release from one clean checkout: the flow must repeat from run to run first (global placement under `setarch -R`,
+  then two clean builds compared), so that the committed views match a clean rebuild. Listed in signoff/pending.
 
 Not covered, or covered only in part:
 
@@ -76,12 +82,33 @@ Not covered, or covered only in part:
   simulated (doc/verification.rst).
 - The clear-to-output arcs of the cleared registers are not timed; the SRAM enables take a synchronous reset,
   which is (DR-16).
-- The FIFO has no register band: its read path is +1.094 ns at the slow corner (runs/closure.rst).
-- The Liberty views carry no on-chip variation; sign-off's 5% derates take up to 0.33 ns of setup and 0.25 ns of
-  hold slack from the ports (doc/integration.rst). The integration notes' figures still come from run
-  signoff_full.
+- The FIFO has no register band (runs/closure.rst).
+- The Liberty views carry no on-chip variation; sign-off's 5% derates take up to 0.35 ns of setup and 0.32 ns of
+  hold slack from the ports (doc/integration.rst).
+- The release run left out the kit's extra DRC rules (over 10,000 cells); run release_record ran them. Density was
+  not checked in either.
 - The block is about twice the plan's size (a lane costs about 8,550 cells).
-- Func setup at the slow corner has 0.023 ns of margin, and hold at the fast corner 0.038 ns.
+- Func setup at the slow corner has 0.075 ns of margin, and hold at the fast corner 0.050 ns.
+
+## Hand-off views
+
+`make handoff` builds them from the final database into build/handoff; `make signoff` runs it first. Sizes from
+run `release`:
+
+| View | File in build/handoff | Size (bytes) |
+|---|---|---|
+| GDS, the kit's cells and SRAMs merged | gds/ikaite_eq.gds | 73,022,126 |
+| LEF abstract (committed as lef/ikaite_eq.lef) | lef/ikaite_eq.lef | 23,001 |
+| Liberty, func slow / typ / fast (committed in lib/) | lib/ikaite_eq_func_{slow,typ,fast}.lib | 96,873 / 96,870 / 96,877 |
+| Liberty, shift slow / fast (committed in lib/) | lib/ikaite_eq_shift_{slow,fast}.lib | 96,707 / 96,712 |
+| Netlist for simulation and timing | netlist/ikaite_eq.v | 7,892,754 |
+| Netlist with supply pins and physical cells, for LVS | netlist/ikaite_eq_lvs.v | 14,880,972 |
+| SPEF, slow / typ / fast | spef/ikaite_eq_{slow,typ,fast}.spef | 67,005,162 / 67,005,159 / 67,005,162 |
+| SDC, func and shift | sdc/ikaite_eq_{func,shift}.sdc | 58,219 / 57,496 |
+| Hold-buffer report | hold_buffers.rpt | 369 |
+
+The chip team's notes are doc/integration.rst: pins, clocks and their insertion, port budgets, resets, test
+protocol, supply pins, hold buffers and what was not run.
 
 ## Tools
 
@@ -99,7 +126,7 @@ pytest for the model's tests.
 | `make timing-place` | slow-corner timing of the placed design in both modes, reports in build/flow/reports |
 | `make check-floorplan`, `make check-sram-fanin` | hold the placed design to the floorplan and scan targets, and every clear in the SRAM inputs' fan-in to its own clock |
 | `make gds` | the back end after placement, to build/flow/stages/9_final.gds |
-| `make eco` | the routed ECO rounds, func then shift, on parasitics extracted as at sign-off |
+| `make eco` | the routed ECO rounds, func then shift, on parasitics extracted as at sign-off, then the electrical ECO stage (slew and load by sizing) |
 | `make signoff` | the flow to GDS, `make handoff`, the full `signoff` run, `make own-checks` and `make handoff-check` |
 | `make own-checks` | scan shift, reset check, clock and hold reports, floorplan and SRAM fan-in checks on the final views |
 | `make handoff` | the hand-off views of the final database in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, hold-buffer report) |
