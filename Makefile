@@ -7,7 +7,11 @@ export PDK_ROOT ?= /opt/pdk
 RTL_DIR ?= rtl
 LANES ?= 4
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk RTL_DIR=$(RTL_DIR) LANES=$(LANES)
-OPENROAD = openroad -exit -no_init -threads 8
+# Global placement and the later stages order work by heap address, so two runs
+# of one input place differently unless address-space randomisation is off.
+# setarch -R turns it off where the host allows it; elsewhere runs need not repeat.
+NORAND := $(shell setarch -R true >/dev/null 2>&1 && echo setarch -R)
+OPENROAD = $(NORAND) openroad -exit -no_init -threads 8
 
 BUILD = build/flow
 HASH = $(BUILD)/hash
