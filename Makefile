@@ -8,10 +8,15 @@ RTL_DIR ?= rtl
 LANES ?= 4
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk RTL_DIR=$(RTL_DIR) LANES=$(LANES)
 # Global placement and the later stages order work by heap address, so two runs
-# of one input place differently unless address-space randomisation is off.
-# setarch -R turns it off where the host allows it; elsewhere runs need not repeat.
+# of one input place differently unless address-space randomisation is off and
+# the heap starts alike. setarch -R turns randomisation off where the host allows
+# it, and each stage starts with the same few environment variables, since Tcl
+# copies the environment into the heap. Runs repeat only where both hold and the
+# checkout's path has the same length.
 NORAND := $(shell setarch -R true >/dev/null 2>&1 && echo setarch -R)
+STAGE_ENV = env -i PATH="$$PATH" HOME=/tmp TMPDIR=/tmp LANG=C.UTF-8 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 OPENROAD = $(NORAND) openroad -exit -no_init -threads 8
+STAGE_OPENROAD = $(NORAND) $(STAGE_ENV) $(1) openroad -exit -no_init -threads 8
 
 BUILD = build/flow
 HASH = $(BUILD)/hash
@@ -71,7 +76,7 @@ $(SYNTH_ODB) $(SYNTH_DIR)/1_2_yosys.v: $(HASH)/synth.sha
 define stage_rule
 $(STAGES)/$(1).odb: $(HASH)/$(2).sha
 	@mkdir -p $(LOGS)
-	$(4) $(OPENROAD) $(3) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	$$(call STAGE_OPENROAD,$(4)) $(3) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	@! grep -E '^\[ERROR|^Error' $(LOGS)/$(1).log
 endef
 
