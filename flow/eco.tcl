@@ -316,6 +316,97 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+  # CLOCK LEAVES
+  # The tree builder places the last buffers of a small gated tree at the branch
+  # points of its H-tree rather than at their registers. In the clean build of
+  # commit 0b48029, 11 of the 16 last buffers of decoder.payload_clock stood 220 to
+  # 380 um from the center of their five registers each. Five of those registers
+  # saw 204 ps of slew at typ (sign-off limit 150 ps), and they were the latest of
+  # clk_eq, 0.615 ns after the earliest at the slow corner (limit 0.6 ns). A buffer
+  # in front of them (commit d616b18) cured the slew and added 27 ps to the skew.
+  # Instead, each clock buffer that drives only register clock pins is moved to
+  # the center of its registers when it stands more than 150 um from it, or more
+  # than 60 um where one of its registers is above 90% of the slew limit at typ on
+  # the extraction of 8_route. Its input wire grows as its output wire shrinks,
+  # and then carries one pin instead of several at the end of a long wire. This
+  # runs in the func round ahead of every repair, so that the round and its
+  # later passes repair the setup and hold that the moves change.
+  set clock_slew_limit 0.150
+  proc clock_slew_violators {limit} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      # slew_max is the worst over the corners, never below the typical one.
+      if {[get_property $pin slew_max] <= $limit} continue
+      sta::redirect_string_begin
+      report_slews -scenes typ -digits 4 $pin
+      set text [sta::redirect_string_end]
+      if {![regexp {\^\s+([0-9.]+):([0-9.]+)\s+v\s+([0-9.]+):([0-9.]+)} $text -> a b c d]} {
+        error "unparsed slew report for [get_full_name $pin]: $text"
+      }
+      set worst [tcl::mathfunc::max $a $b $c $d]
+      if {$worst > $limit} {
+        lappend found $pin $worst
+      }
+    }
+    return $found
+  }
+  set slow_nets [dict create]
+  foreach {pin value} [clock_slew_violators [expr {$clock_slew_limit * 0.9}]] {
+    set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {![dict exists $slow_nets $net_name] || $value > [dict get $slow_nets $net_name]} {
+      dict set slow_nets $net_name [format %.3f $value]
+    }
+  }
+  puts "ECO clock leaves: [dict size $slow_nets] clock nets with a register clock pin over 90% of [expr {round($clock_slew_limit * 1000)}] ps at typ"
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        set loads 0
+        break
+      }
+      # An SRAM clock pin on the net counts only where its slew is over.
+      if {[[[$iterm getInst] getMaster] isBlock] && ![dict exists $slow_nets [$net getName]]} {
+        set loads 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr loads
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$loads == 0} continue
+    set center_x [expr {$sum_x / $loads}]
+    set center_y [expr {$sum_y / $loads}]
+    lassign [$output getAvgXY] found out_x out_y
+    set distance [ord::dbu_to_microns [expr {abs($center_x - $out_x) + abs($center_y - $out_y)}]]
+    set slow [dict exists $slow_nets [$net getName]]
+    if {$distance <= 150 && !($slow && $distance > 60)} {
+      if {$slow} {
+        puts [format "ECO clock leaves %s %s: %.0f um from its registers, left" [$inst getName] [dict get $slow_nets [$net getName]] $distance]
+      }
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$center_x - $width / 2}] $center_y
+    set locked [lsearch -all -inline -not -exact $locked $inst]
+    puts [format "ECO clock leaves %s (%d registers%s): moved %.0f um to their center" [$inst getName] $loads \
+      [expr {$slow ? ", slew [dict get $slow_nets [$net getName]] ns" : ""}] $distance]
+    incr moved
+  }
+  puts "ECO clock leaves: $moved buffers moved"
+}
+if {$mode eq "func"} {
   # The resizer counts antenna diodes as fanout, and sign-off does not: on a
   # net that antenna repair gave many diodes it inserted weak fanout buffers
   # whose routed wires then broke setup by 1.1 ns. The diodes leave their nets
@@ -452,6 +543,9 @@ for {set pass 2} {$pass <= 4} {incr pass} {
   read_extraction $stage_dir/$output_stage.odb after_pass$pass
   report_slack after_pass$pass
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+if {$mode eq "func"} {
+  puts "ECO clock leaves at the end: [expr {[llength [clock_slew_violators $clock_slew_limit]] / 2}] register clock pins over [expr {round($clock_slew_limit * 1000)}] ps at typ"
 }
 puts [format "ECO at the end: %d SRAM pins over their limits, %d cell loads over theirs, setup WNS %.3f, hold WNS %.3f" \
   [dict size [sram_pin_violators 1.0]] [loads_over 1.0] [worst -max] [worst -min]]

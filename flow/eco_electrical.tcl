@@ -173,78 +173,6 @@ dict for {name entry} $drivers {
   }
 }
 
-# CLOCK-PIN SLEW
-# Sign-off holds every register clock pin to 150 ps of slew at the typical
-# corner. The tree builder can leave a leaf buffer far from some of its sinks:
-# in the clean build of commit 0b48029, clkbuf_4_4__f_decoder.payload_clock
-# stood 230 um from its five registers, which saw 204 ps at typ. Every clock net
-# with a register clock pin above 90% of the limit at typ, on the extraction of
-# 8_3_eco, gets an sg13g2_buf_16 at the center of its register sinks that lie
-# more than 60 um from its driver, and those sinks move behind it.
-set clock_slew_limit 0.150
-proc clock_slew_violators {limit} {
-  set found {}
-  foreach pin [all_registers -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    # slew_max is the worst over the corners, never below the typical one.
-    if {[get_property $pin slew_max] <= $limit} continue
-    sta::redirect_string_begin
-    report_slews -scenes typ -digits 4 $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\^\s+([0-9.]+):([0-9.]+)\s+v\s+([0-9.]+):([0-9.]+)} $text -> a b c d]} {
-      error "unparsed slew report for [get_full_name $pin]: $text"
-    }
-    set worst [tcl::mathfunc::max $a $b $c $d]
-    if {$worst > $limit} {
-      lappend found $pin $worst
-    }
-  }
-  return $found
-}
-set clock_nets [dict create]
-foreach {pin value} [clock_slew_violators [expr {$clock_slew_limit * $share}]] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {![dict exists $clock_nets [$net getName]] || $value > [lindex [dict get $clock_nets [$net getName]] 1]} {
-    dict set clock_nets [$net getName] [list $pin [format %.3f $value]]
-  }
-}
-puts "ECO clock slew: [dict size $clock_nets] clock nets with a register clock pin over [expr {round($share * 100)}]% of [expr {round($clock_slew_limit * 1000)}] ps at typ"
-set index 0
-dict for {net_name entry} $clock_nets {
-  lassign $entry pin value
-  set sta_net [get_nets -of_objects $pin]
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "clock net $net_name has no driver"
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach load [get_pins -of_objects $sta_net] {
-    if {[sta::pin_direction $load] ne "input"} continue
-    set iterm [sta::sta_to_db_pin $load]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= [um 60]} continue
-    lappend far $load
-    incr sum_x $x
-    incr sum_y $y
-  }
-  if {![llength $far]} {
-    puts "ECO clock slew $net_name $value: no register sink over 60 um from the driver, left"
-    continue
-  }
-  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-  set buffer_name clock_slew_buffer_$index
-  insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_16] 0] -net $sta_net -load_pins $far \
-    -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
-  puts [format "ECO clock slew %s %s: %d sinks behind %s at (%.1f, %.1f)" $net_name $value [llength $far] $buffer_name $x $y]
-  incr index
-}
-
 proc legalize_and_route {locked before label} {
   foreach inst $locked {
     if {![catch {$inst getName}]} {
@@ -296,5 +224,4 @@ read_extraction $stage_dir/8_4_eco.odb after
 report_slack after
 report_check_types -max_slew -max_capacitance -violators
 puts "ECO electrical after: [expr {[llength [violators slew $slew_limit]] / 2}] pins over the slew limit"
-puts "ECO clock slew after: [expr {[llength [clock_slew_violators $clock_slew_limit]] / 2}] register clock pins over [expr {round($clock_slew_limit * 1000)}] ps at typ"
 report_design_area
