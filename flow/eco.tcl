@@ -352,7 +352,8 @@ if {$mode eq "func"} {
     return $found
   }
   set slow_nets [dict create]
-  foreach {pin value} [clock_slew_violators [expr {$clock_slew_limit * 0.9}]] {
+  set slow_pins [clock_slew_violators [expr {$clock_slew_limit * 0.9}]]
+  foreach {pin value} $slow_pins {
     set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
     if {![dict exists $slow_nets $net_name] || $value > [dict get $slow_nets $net_name]} {
       dict set slow_nets $net_name [format %.3f $value]
@@ -405,6 +406,50 @@ if {$mode eq "func"} {
     incr moved
   }
   puts "ECO clock leaves: $moved buffers moved"
+  # A register over 90% of the limit on a net that also drives buffers, far
+  # from the net's driver, joins the nearest leaf net below that net with fewer
+  # than 8 loads, as its neighbours are clocked: in the build of 0fb3e69,
+  # decoder.answer_left[1] hung 327 um from its driver, beside four leaf buffers
+  # of its tree, with 157 ps of slew at typ.
+  set hopped 0
+  foreach {pin value} $slow_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= [um 60]} continue
+    set best ""
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set child [$load getInst]
+      if {![string match sg13g2_buf_* [[$child getMaster] getName]]} continue
+      set child_net [[$child findITerm X] getNet]
+      if {$child_net eq "NULL"} continue
+      set count 0
+      foreach other [$child_net getITerms] {
+        if {[$other isInputSignal]} { incr count }
+      }
+      if {$count >= 8} continue
+      lassign [[$child findITerm X] getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $child_net]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "ECO clock leaves %s %.3f: no leaf net below its net with room, left" [get_full_name $pin] $value]
+      continue
+    }
+    lassign $best distance child_net
+    $iterm disconnect
+    $iterm connect $child_net
+    puts [format "ECO clock leaves %s %.3f: from %s to %s, %.0f um from its driver" [get_full_name $pin] $value \
+      [$net getName] [$child_net getName] [ord::dbu_to_microns $distance]]
+    incr hopped
+  }
+  puts "ECO clock leaves: $hopped registers joined a leaf net"
 }
 if {$mode eq "func"} {
   # The resizer counts antenna diodes as fanout, and sign-off does not: on a
