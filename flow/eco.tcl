@@ -335,7 +335,6 @@ if {$mode eq "func"} {
   proc clock_slew_violators {limit} {
     set found {}
     foreach pin [all_registers -clock_pins] {
-      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
       # slew_max is the worst over the corners, never below the typical one.
       if {[get_property $pin slew_max] <= $limit} continue
       sta::redirect_string_begin
@@ -420,9 +419,23 @@ if {$mode eq "func"} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$driver getAvgXY] found driver_x driver_y
     if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= [um 60]} continue
+    # An SRAM clock pin keeps its level, one above the register leaves, and
+    # joins the sibling net whose driver stands nearest.
+    set candidates {}
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {$parent ne "NULL"} {
+        foreach load [$parent getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ne [$driver getInst]} { lappend candidates $load }
+        }
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend candidates $load }
+      }
+    }
     set best ""
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
+    foreach load $candidates {
       set child [$load getInst]
       if {![string match sg13g2_buf_* [[$child getMaster] getName]]} continue
       set child_net [[$child findITerm X] getNet]
@@ -439,17 +452,21 @@ if {$mode eq "func"} {
       }
     }
     if {$best eq ""} {
-      puts [format "ECO clock leaves %s %.3f: no leaf net below its net with room, left" [get_full_name $pin] $value]
+      puts [format "ECO clock leaves %s %.3f: no net with room, left" [get_full_name $pin] $value]
       continue
     }
     lassign $best distance child_net
+    if {$distance >= abs($pin_x - $driver_x) + abs($pin_y - $driver_y)} {
+      puts [format "ECO clock leaves %s %.3f: no nearer net with room, left" [get_full_name $pin] $value]
+      continue
+    }
     $iterm disconnect
     $iterm connect $child_net
     puts [format "ECO clock leaves %s %.3f: from %s to %s, %.0f um from its driver" [get_full_name $pin] $value \
       [$net getName] [$child_net getName] [ord::dbu_to_microns $distance]]
     incr hopped
   }
-  puts "ECO clock leaves: $hopped registers joined a leaf net"
+  puts "ECO clock leaves: $hopped clock pins joined another net"
 }
 if {$mode eq "func"} {
   # The resizer counts antenna diodes as fanout, and sign-off does not: on a
