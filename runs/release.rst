@@ -1,14 +1,160 @@
 Release 1.0
 ===========
 
-Run ``release`` is the sign-off of release 1.0, commit 096db29, with ``--release``. Run ``release_record`` is
-``signoff run --record`` on the same database, which wrote runs/signoff.csv. Both ran on 2026-12-25 with
-``signoff`` version 1.6d and 8 threads per OpenROAD session.
+Release 1.0 is not made yet. A release asks for one ``make signoff`` from a clean checkout of the released commit,
+and the candidate of commit 096db29 (runs ``candidate`` and ``candidate_record``, below) could not be rebuilt,
+since the flow did not repeat from run to run. The flow now repeats, and a clean build of the current flow met a
+clock fault that the candidate's placement did not have; both are described here, with the runs on the current
+database. Every run used ``signoff`` version 1.6d and 8 threads per OpenROAD session, on 2026-12-25.
 
-How the database was built
---------------------------
+A repeatable flow
+-----------------
 
-The build is not one ``make signoff`` from a clean checkout, which is what a release asks for:
+The candidate of commit 096db29 (runs ``candidate`` and ``candidate_record`` below) could not be repeated from a clean
+checkout, because global placement differed from run to run: from one 4_pdn database, identical by sha256 in two
+builds, it gave HPWL 3,019,684,061 and 3,020,682,243 at eight threads, and 3,016,270,360 and 3,041,600,635 at one.
+With address-space randomization off (``setarch -R``) two runs at one thread gave identical databases, and so did two
+at eight threads, started alike from one folder.
+
+* Commit 6f85354 ran every OpenROAD stage under ``setarch -R``. Two clean clones of it, started one after the
+  other from different shells, still placed differently (HPWL 3,022,282,303 and 3,021,740,059): Tcl copies the
+  environment into the heap, so the heap starts elsewhere when the environment differs.
+* Commit 0b48029 starts each stage under ``setarch -R`` with ``env -i`` and six variables (PATH, HOME, TMPDIR,
+  LANG, FLOW_HOME, PDK_ROOT and the stage's own, such as ECO_MODE). Two global placements from one 4_pdn database,
+  one of them started with an extra variable in the outer environment, gave identical 5_1_global databases (HPWL
+  3,011,044,537).
+* Run ``views_0b48029`` and run ``repeat_0b48029``, two clean clones of 0b48029 started side by side with 8 threads
+  each, gave byte-identical databases at every stage from 2_floorplan to 9_final (.odb, and 9_final's DEF and
+  Verilog), except 8_1_global_route.odb, whose bytes differed while the DEF and route guides written from it were
+  identical, and whose next stage, 8_route.odb, was identical again. Their SPEF files differ only in the date line.
+* The electrical stage of d616b18, run on the 8_3_eco database of run views_0b48029 in a clone whose path is two
+  characters longer, gave the same 8_4_eco database as the clone of run views_0b48029.
+
+Synthesis (Yosys in ORFS) and the stages up to 4_pdn were already identical between builds. What was not tested: a
+different host, another OpenROAD build, another thread count, or a host where ``setarch -R`` is refused, on which the
+Makefile runs the stages without it, so that they need not repeat.
+
+How the current database was built
+----------------------------------
+
+1. Run ``views_0b48029``: a clean clone of commit 0b48029, build/ a link to an empty folder, ``make signoff``. The
+   flow took 72 minutes to GDS, side by side with run repeat_0b48029. Sign-off failed rebuilt, as it must, since
+   the committed views were those of the candidate, and clocks: five registers at 203.96 ps of clock slew at typ
+   (limit 150 ps). The run was stopped during DRC.
+2. Run ``views_d616b18``: the same clone at d616b18, whose electrical stage buffered the slow clock sinks; the
+   electrical and final stages ran again. ``make signoff`` passed every check but rebuilt and faults: the fault
+   clock_late_register found the project's clock report failing on the clean database (skew 0.642 ns, insertion
+   2.765 ns; see Clock leaves), and ``make own-checks`` failed on the same report. DRC with the kit's extra rules
+   (862 rules) found 0 markers, LVS 12 of 12. The views of this database were committed (07d9009), and two clean
+   clones of that commit and of d019b5b were started and then stopped once the clock report's failure was known;
+   they had reproduced the databases of run views_0b48029 up to 7_repair.
+3. Run ``trial_leaves``: the electrical stage with the leaf moves, on the 8_3_eco database of run views_0b48029, in
+   a clone of its own.
+4. Run ``views_0fb3e69``: the same clone as run views_0b48029, with the moves in the func ECO round, from 8_2_eco on.
+   Stopped in the shift round: after the func round one register, ``decoder.answer_left[1]``, stayed at 157 ps.
+5. Run ``views_f5189bf``: the same, with that register joined to a leaf net. The clock report read skew 0.523 ns and
+   insertion 2.647 ns, and failed on bank2's SRAM clock pin at 150.1 ps. Stopped while the views were built.
+6. Run ``views``: the same clone at 27b2e85, whose ECO round also moves such an SRAM clock pin, from 8_2_eco on.
+   Its own checks passed, and its views were committed as 666c194 (the LEF unchanged).
+7. Run ``rebuild``: a clean clone of f5189bf, started while run views_f5189bf ran and brought to 27b2e85 before its
+   func ECO round began, built to GDS alongside. Its databases equalled those of run views byte for
+   byte at every stage compared, 5_1_global, 6_cts, 7_repair, 8_route and 8_2_eco; the later stages had not ended when
+   these notes were written, and were not compared.
+
+Clock leaves
+------------
+
+Run views_0b48029 failed sign-off's clocks check: five registers of ``decoder.payload_clock`` saw 203.96 ps of
+clock slew at typ, over the 150 ps limit. The tree builder had placed the last buffers of that small gated tree at
+the branch points of its H-tree, 220 to 380 um from their registers (11 of its 16; the trees of
+``reference.slot_clock`` and ``tap_store.live[7]`` had the same fault on six more). ``scripts/clock_report.py`` on
+the same database (run repeat_0b48029) also read the clk_eq skew and insertion over the specification's bounds,
+with those registers the latest of the clock. Three ECOs were tried; each row is ``scripts/clock_report.py`` on the
+final database and its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - clk_eq skew, slow (ns, at most 0.6)
+     - Insertion, shift slow (ns, at most 2.7)
+     - Worst clock-pin slew, typ (ps, at most 150)
+     - Hold WNS, fast, flow extraction (ns)
+   * - repeat_0b48029
+     - none
+     - 0.615
+     - 2.738
+     - 204
+     - +0.050
+   * - views_d616b18
+     - an sg13g2_buf_16 in front of the far registers of each slow net (electrical stage)
+     - 0.642
+     - 2.765
+     - 150 (a pin just over)
+     - +0.050
+   * - trial_leaves
+     - the far last buffers moved to their registers (electrical stage, no repair after it)
+     - 0.527
+     - 2.647
+     - 150 (a pin just over)
+     - -0.003
+   * - views
+     - the same moves, and one register joined to a leaf net, in the func ECO round ahead of its repairs
+     - 0.525
+     - 2.648
+     - 129
+     - +0.050
+
+The buffer (commit d616b18) cured the five pins that sign-off saw but made those registers later still, so the
+project's own clock report failed, which the sign-off run's clock_late_register fault showed as a clean-run error.
+Moving each clock buffer that drives only clock pins to the center of its loads, when it stands more than 150 um
+from it (or more than 60 um where a load is over 90% of the slew limit at typ), shortens the slow output wire and
+leaves the input wire to carry one pin (trial_leaves, on the 8_3_eco database of run views_0b48029). Since the moves
+shift the clock of about 80 registers and the electrical stage repairs no hold, they now run in the func ECO round
+ahead of its repairs (commit 0fb3e69); there the second pass took fast hold from -0.001 to +0.031 ns. One register,
+``decoder.answer_left[1]``, stayed at 157 ps: it hangs 327 um from the driver of a net whose other loads are four
+leaf buffers, so it now joins the nearest leaf net below that net (commit f5189bf). The cause lies in the tree
+builder's placement of a small tree's last level; the fix is an ECO on the routed database, not a change to the
+tree stage, which would have needed every later stage again.
+
+Run views_release
+-----------------
+
+On commit 666c194, in the clone of run views (its stages current), ``signoff run signoff/ikaite_eq.toml --release``
+ran alongside ``make own-checks``, ``make handoff-check`` and ``make handoff-check-bad``. This is what ``make signoff
+SIGNOFF_ARGS=--release`` runs, but not one ``make signoff`` from a clean checkout, so it is not the release.
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 163 s
+   PASS  clocks       13 of 13 items passed, 352 s
+   PASS  lvs          12 of 12 items passed, 728 s
+   PASS  drc          3 of 3 items passed, 753 s
+   PASS  faults       6 of 6 items passed, 114 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ikaite_eq: 32 passed; not applicable: frozen, levels
+
+Every other check passed too. At a release sign-off ran the kit's rules without its extra ones and did not check
+density. The own checks: ``own checks: 7 passed`` (scan shift 8 of 8 chains and 5,920 flops; clock report within its
+bounds, skew 0.525 ns and insertion 2.648 ns at the slow corner, clock-pin slew 129 ps at typ; hold report 742
+buffers, 1.19% of 1,021,776 um2; utilization 54.19% at the start, 65.3% placed; SRAM fan-in rule). ``make
+handoff-check``: 5 views within tolerance, worst difference 0.018 ns. No ``--record`` run was made on this database.
+
+Figures of run views_release: setup func +0.061 / +1.779 / +2.020 ns, shift +24.354 / +27.397 / +29.078 ns (slow /
+typ / fast); hold func +0.174 / +0.103 / +0.051 ns, shift +0.140 / +0.087 / +0.045 ns; TNS 0. Worst setup
+``engine.lanes[2].multiplier.sum_q[6]`` to ``sum_q[30]`` (func slow); worst hold ``tap_store.live[4].saved[13]`` to
+``bank2`` A_DIN[13] (func fast) and 0.045 ns in shift fast. Port skew 0.152 ns func, 0.228 ns shift; clock-pin slew
+66.7 ps at typ (sign-off's reading). IR drop 0.170% (2.04 mV) on VSS, 0.135% on VDD; power 90.81 mW at typ (clock
+32.57 mW). Standard-cell area 1,021,776 um2; wire 3,947,616 um, 465,572 vias. Electrical: no pin over, closest
+bank0 A_DIN[24] 0.505 ns of 0.595.
+
+Candidate 096db29
+-----------------
+
+The runs called ``release`` and ``release_record`` in commit d36131e are renamed ``candidate`` and
+``candidate_record``. Their build was not one ``make signoff`` from a clean checkout:
 
 1. A clean clone of commit bf4a595, build/ a link to an empty folder, ran ``make signoff
    SIGNOFF_ARGS=--release``. Synthesis to detailed routing (8_route) took 49 minutes. Its func ECO round ended at
@@ -29,15 +175,10 @@ The build is not one ``make signoff`` from a clean checkout, which is what a rel
    After its ``make handoff`` had finished, a second clone at 096db29, with build/ linked to the same folder, ran
    ``signoff run signoff/ikaite_eq.toml --record --out build/signoff/record``.
 
-This can't yet be one clean run, because the flow does not repeat. Two global placements from the same 4_pdn
-database (identical by sha256 in the closure and release builds) differ: HPWL 3,019,684,061 in run closure and
-3,020,682,243 here. Two more runs at one thread differed as well (3,016,270,360 and 3,041,600,635). With
-address-space randomization off (``setarch -R``), two runs at one thread gave identical databases, and so did two at
-eight threads. A clean build therefore places differently from the one that wrote the committed Liberty views,
-whose rebuilt check allows 0.5 ps or 1%. How far placement alone moves the views was not measured.
+A clean build then placed differently, since the flow did not repeat (see A repeatable flow).
 
 ECO trials
-----------
+~~~~~~~~~~
 
 Run closure ended with five standard-cell outputs over the 0.3 pF load limit of their X1 drivers at the slow
 corner, up to 0.353 pF. ``repair_design`` judges loads on wires that it estimates, and these read lower than the
@@ -87,9 +228,9 @@ run closure differed from those of the new ECO's database, up to 10 ps (``cfg_ou
 0.81661 ns against 0.80651 ns, func slow). Its record was not kept.
 
 Verdict
--------
+~~~~~~~
 
-Run ``release``, ``make signoff SIGNOFF_ARGS=--release`` on 096db29:
+Run ``candidate``, ``make signoff SIGNOFF_ARGS=--release`` on 096db29:
 
 .. code-block:: text
 
@@ -116,7 +257,7 @@ flops, the reset check on the RTL and the final netlist, the clock report, the h
 ``make handoff-check`` (``handoff-check: 5 views within tolerance``, worst 0.016 ns; the chip check reached every
 pin and supply shape; the pin table of doc/integration.rst equals the built one).
 
-Run ``release_record``, ``signoff run --record`` on the same database and commit, without ``--release``:
+Run ``candidate_record``, ``signoff run --record`` on the same database and commit, without ``--release``:
 
 .. code-block:: text
 
@@ -127,10 +268,10 @@ Run ``release_record``, ``signoff run --record`` on the same database and commit
    SIGNOFF PASS ikaite_eq: 31 passed; not applicable: frozen, levels, record
 
 Without ``--release`` sign-off ran 862 KLayout rules, the kit's extra rules included, with 0 markers; density was
-not checked. Its figures equal run release's (setup +0.074916 ns, hold +0.049955 ns, 90.958 mW).
+not checked. Its figures equal run candidate's (setup +0.074916 ns, hold +0.049955 ns, 90.958 mW).
 
 Timing
-------
+~~~~~~
 
 Worst slack in ns from the sign-off report. TNS is 0 in every mode and corner, for setup, hold, recovery, removal
 and the output checks.
@@ -186,7 +327,7 @@ worst hold is ``bank3.tap_word[58]`` to the scan input of ``bank3.save_word[57]`
 extraction read +0.045 ns at the slow corner after the electrical stage; sign-off's reads +0.075 ns.
 
 Figures
--------
+~~~~~~~
 
 * Logic cells 54,994, registers 5,920, synthesized cells 114,695; standard-cell area 1,022,775 um2, 65.3% placed,
   54.19% at the start of the frozen outline (die 1,913.28 x 1,285.20 um, 2,458,947 um2, aspect 1.489).
@@ -208,8 +349,8 @@ Figures
 Not run or not covered
 ----------------------
 
-* One ``make signoff`` from a clean checkout on the released commit (above); listed in signoff/pending.
-* Density, in both runs; the kit's extra DRC rules in run release (run release_record ran them).
+* One ``make signoff`` from a clean checkout of the released commit; listed in signoff/pending.
+* Density, in every run; the kit's extra DRC rules in run candidate (run candidate_record ran them).
 * The bench does not write registers on the edges that bound a write's effect, nor to the context or entry of a
   pending switch (DR-20).
 * A reset pin that changes inside a flop's setup window, and resets shorter than 50 ns (doc/verification.rst).

@@ -20,5 +20,10 @@ eco_d,2026-12-25,8b21f18,func ECO round alone on the 8_route of run closure (wit
 eco_e,2026-12-25,bf4a595,func ECO round alone on the 8_route of run closure (weak-driver buffers),0.073,0.00,0.051,0,,
 trial_bf4a595,2026-12-25,bf4a595,full sign-off on the closure placement with the eco_e round (SIGNOFF FAIL: rebuilt),0.073,0.00,0.038,0,0,
 release_attempt,2026-12-25,e74de3a,full sign-off with --release (SIGNOFF FAIL: electrical slew 2 pins),0.075,0.00,0.050,0,0,1022705
-release,2026-12-25,096db29,full sign-off with --release in both modes (SIGNOFF PASS),0.075,0.00,0.050,0,0,1022775
-release_record,2026-12-25,096db29,full sign-off with --record on the release database (SIGNOFF PASS),0.075,0.00,0.050,0,0,1022775
+candidate,2026-12-25,096db29,full sign-off with --release in both modes (SIGNOFF PASS),0.075,0.00,0.050,0,0,1022775
+candidate_record,2026-12-25,096db29,full sign-off with --record on the candidate database (SIGNOFF PASS),0.075,0.00,0.050,0,0,1022775
+views_0b48029,2026-12-25,0b48029,clean clone: make signoff (SIGNOFF FAIL: rebuilt; clocks 5 pins 204 ps at typ; stopped in drc),0.059,0.00,0.051,0,,1021952
+repeat_0b48029,2026-12-25,0b48029,second clean clone to GDS: every stage database identical to views_0b48029,,,,,,
+views_d616b18,2026-12-25,d616b18,electrical stage with clock-sink buffers: make signoff (SIGNOFF FAIL: rebuilt; faults: own clock report skew 0.642 ns),0.059,0.00,0.051,0,0,1021952
+trial_leaves,2026-12-25,uncommitted,leaf moves in the electrical stage on the 8_3_eco of views_0b48029 (flow extraction; fast hold -0.003),0.059,0.00,-0.003,0,,
+views_release,2026-12-25,666c194,signoff --release on the database of 27b2e85 with stages reused (SIGNOFF PASS; own checks 7 of 7),0.061,0.00,0.045,0,0,1021776

@@ -9,34 +9,36 @@ SG13G2 with six SRAM macros.
 
 ![Routed layout: Metal2 to TopMetal1 over the six SRAMs, with the engine and the clock root in the crowded center column](doc/images/routed.png)
 
-The picture is the final GDS of run `release` (Metal2 blue, Metal3 green, Metal4 red, Metal5 purple,
+The picture is the final GDS of run `views` (Metal2 blue, Metal3 green, Metal4 red, Metal5 purple,
 TopMetal1 grey, SRAM outlines yellow), made by `make picture-routed`. `make picture` draws the placed database
 (doc/images/placed.png, run `place_operands`).
 
 ## Status
 
-**Release 1.0 is commit 096db29.** On that commit `make signoff SIGNOFF_ARGS=--release` ran `make handoff`, the
-sign-off command `signoff` (version 1.6d) with `--release`, every check in the func and shift modes at the slow,
-typical and fast corners, then `make own-checks` and `make handoff-check`, and passed: **SIGNOFF PASS** (run
-`release`, runs/release.rst), 32 checks passed and 2 not applicable (frozen: the configuration freezes nothing;
-levels: no macro is a hardened block), the project's own checks 7 of 7, the views within 20 ps of the layout.
-`signoff run --record` on the same database (run `release_record`, SIGNOFF PASS, 31 passed, with the kit's extra
-DRC rules that the release run leaves out) wrote runs/signoff.csv.
+**Release 1.0 is not made yet.** A release needs one `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of the released commit, and that run has not been made (signoff/pending). What stands (runs/release.rst):
 
-The release database was **not** built by one `make signoff` from a clean checkout, which a release asks for. A
-clean checkout of bf4a595 built it through detailed routing; the ECO rounds of 57c868c and the electrical ECO stage
-of d658501 then ran in the same build, since stages rerun when their inputs' content changes; the Liberty views of
-that database were committed as 096db29, and the passing run followed in the same build. The flow does not yet
-repeat from run to run: two global placements from one database differ unless address-space randomization is off
-(`setarch -R`), so a second clean build would place differently, and its Liberty views need not match the committed
-ones within sign-off's 0.5 ps or 1% (how far placement alone moves them was not measured). The open step is in
-signoff/pending and under "Open" below.
+- The flow repeats. Each OpenROAD stage runs under `setarch -R` with a fixed environment (Makefile, `STAGE_ENV`),
+  and two clean clones of 0b48029 (runs `views_0b48029` and `repeat_0b48029`) gave byte-identical databases from
+  2_floorplan to 9_final. Where the host refuses `setarch -R`, the stages run without it and need not repeat.
+- The clean build of 0b48029 failed sign-off's clock-pin slew (5 registers at 204 ps at typ) and the project's clock
+  report (skew 0.615 ns, insertion 2.738 ns), because the tree builder left the last buffers of small gated trees up
+  to 380 um from their registers. The func ECO round now moves such buffers to their registers, and moves a slow
+  register or SRAM clock pin to a nearer net (commits 0fb3e69 to 27b2e85).
+- On commit 666c194, whose Liberty views come from that database, `signoff` (version 1.6d) with `--release` passed:
+  **SIGNOFF PASS**, 32 checks passed, 2 not applicable (frozen: the configuration freezes nothing; levels: no macro
+  is a hardened block), with `make own-checks` 7 of 7 and `make handoff-check` within 20 ps (run `views_release`).
+  Its database was built in the clone of run views_0b48029, whose stages from 8_2_eco on ran again at 27b2e85; a
+  clean clone brought to the same flow (run `rebuild`) matched it byte for byte up to 8_2_eco, and was not compared
+  further. No `--record` run was made on it: runs/signoff.csv still holds run `candidate_record`.
+- The candidate of commit 096db29 (runs `candidate` and `candidate_record`, formerly `release` and
+  `release_record`) passed as well, but on a placement that the flow no longer reproduces.
 
 **RTL freeze** is declared at commit f5668cb. Two RTL changes followed, each for a review row (doc/design_review.rst):
 every reset now asserts and releases on an edge of its own clock (DR-16, minimum reset length 50 ns), and the
 step shift floors the power estimate's leading one at `INIT_POWER[19:16]` (DR-17).
 
-The block has one level, so flat timing is the level's own. Figures below come from run `release` unless the
+The block has one level, so flat timing is the level's own. Figures below come from run `views_release` unless the
 source says otherwise.
 
 | Target | Limit | Measured | Source | State |
@@ -48,27 +50,28 @@ source says otherwise.
 | Coverage | 90% of lines and branches | 99.66% of lines, 97.78% of branches | sign-off coverage; also in `make ci` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% | sign-off mutants; also in `make ci` | met |
 | Gate-level simulation | every run from random starts | 24 of 24 (synthesized and final netlists, seeds 1 to 3 and all ones) | sign-off gatesim | met |
-| Setup, both modes, every corner | WNS 0, TNS 0 | func +0.075 / +1.755 / +1.996 ns, shift +24.219 / +27.246 / +28.976 ns (slow / typ / fast), TNS 0 | sign-off slack | met |
-| Hold, both modes, every corner | WNS 0, TNS 0 | func +0.169 / +0.113 / +0.050 ns, shift +0.169 / +0.113 / +0.050 ns, TNS 0 | sign-off slack | met |
-| Port skew | 0.5 ns func, 1.2 ns shift | 0.109 ns func, 0.183 ns shift (slow) | sign-off clocks | met |
-| Clock skew and insertion, every clock, mode and corner | 0.6 ns and 2.7 ns | clk_eq 0.486 ns and 2.594 ns func, 2.639 ns shift; clk_fe 0.029 ns and 2.392 ns shift (slow, worst) | scripts/clock_report.py on the final SPEF | met |
-| Clock-pin slew at typ | 150 ps | 115 ps | sign-off clocks | met |
-| Slew and load | Liberty and SRAM limits | none over; closest SRAM A_DIN[9] 0.501 ns (limit 0.595), A_DOUT[21] 58.0 fF (limit 64) | sign-off electrical | met |
+| Setup, both modes, every corner | WNS 0, TNS 0 | func +0.061 / +1.779 / +2.020 ns, shift +24.354 / +27.397 / +29.078 ns (slow / typ / fast), TNS 0 | sign-off slack | met |
+| Hold, both modes, every corner | WNS 0, TNS 0 | func +0.174 / +0.103 / +0.051 ns, shift +0.140 / +0.087 / +0.045 ns, TNS 0 | sign-off slack | met |
+| Port skew | 0.5 ns func, 1.2 ns shift | 0.152 ns func, 0.228 ns shift (slow) | sign-off clocks | met |
+| Clock skew and insertion, every clock, mode and corner | 0.6 ns and 2.7 ns | clk_eq 0.525 ns and 2.569 ns func, 2.648 ns shift; clk_fe 0.033 ns and 2.460 ns shift (slow, worst) | scripts/clock_report.py on the final SPEF | met |
+| Clock-pin slew at typ | 150 ps | 66.7 ps (sign-off); 129 ps with SRAM clock pins (clock report) | sign-off clocks | met |
+| Slew and load | Liberty and SRAM limits | none over; closest SRAM A_DIN[24] 0.505 ns (limit 0.595), A_DOUT[9] 53.9 fF (limit 64) | sign-off electrical | met |
 | Scan shift through every chain | all 8 pass | 8 of 8 (5,920 flops) on the final database | `make own-checks` | met |
 | No control output unknown after reset | none | none, on the RTL and the final netlist | `make own-checks` | met |
 | SRAM fan-in clears on their own clock | every clear | 5,051 live clears over 5,744 registers | `make own-checks` | met |
-| Hand-off views against the layout | 20 ps | worst 0.016 ns over five views | `make handoff-check` | met |
-| Hold buffers | under 8% of cell area | 1.25% (785: crossing 0, macro pin 586, scan 153, other 46) | scripts/hold_report.tcl | met |
-| Static IR drop | under 3% per rail | 0.131% (1.57 mV) | sign-off ir | met |
-| Power | record | 90.96 mW at typ on the workload run (clock 32.6 mW) | sign-off power | recorded |
-| DRC and LVS | clean | 0 markers over 590 rules (862 with the kit's extra rules in run release_record); LVS 12 of 12 | sign-off drc, lvs | met (density not checked) |
+| Hand-off views against the layout | 20 ps | worst 0.018 ns over five views | `make handoff-check` | met |
+| Hold buffers | under 8% of cell area | 1.19% (742: crossing 0, macro pin 599, scan 125, other 18) | scripts/hold_report.tcl | met |
+| Static IR drop | under 3% per rail | 0.170% (2.04 mV) | sign-off ir | met |
+| Power | record | 90.81 mW at typ on the workload run (clock 32.57 mW) | sign-off power | recorded |
+| DRC and LVS | clean | 0 markers without the kit's extra rules (with them: 0 in run views_d616b18, before the last ECO); LVS 12 of 12 | sign-off drc, lvs | met (density not checked) |
 | Logic cells at 3, 4 and 5 lanes | record (planned 27,000) | 45,073 / 53,626 / 53,626 at first synthesis, 54,994 now | runs/synth_lanes.rst, sign-off size | recorded |
 | Outline | fixed at freeze from 54% start, 1.5:1 | core 1,880.64 x 1,254.96 um (1.499:1), die 1,913.28 x 1,285.20 um (2,458,947 um2, 1.489:1), 54.19% at start, 65.3% placed | sign-off goals and placement, floorplan check | met |
 
 Open:
 
-- Release from one clean checkout: the flow must repeat from run to run first (global placement under `setarch -R`,
-  then two clean builds compared), so that the committed views match a clean rebuild. Listed in signoff/pending.
+- Release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the released commit, then a
+  `--record` run, README and integration notes from it. Listed in signoff/pending.
+- doc/integration.rst still gives the figures of run candidate (096db29); the committed views are those of 666c194.
 
 Not covered, or covered only in part:
 
@@ -85,26 +88,26 @@ Not covered, or covered only in part:
 - The FIFO has no register band (runs/closure.rst).
 - The Liberty views carry no on-chip variation; sign-off's 5% derates take up to 0.35 ns of setup and 0.32 ns of
   hold slack from the ports (doc/integration.rst).
-- The release run left out the kit's extra DRC rules (over 10,000 cells); run release_record ran them. Density was
-  not checked in either.
+- Run views_release left out the kit's extra DRC rules (over 10,000 cells); run views_d616b18 ran them on the
+  database before the last ECO round (0 markers). Density was not checked in any run.
 - The block is about twice the plan's size (a lane costs about 8,550 cells).
-- Func setup at the slow corner has 0.075 ns of margin, and hold at the fast corner 0.050 ns.
+- Func setup at the slow corner has 0.061 ns of margin, and hold at the fast corner 0.045 ns (shift).
 
 ## Hand-off views
 
 `make handoff` builds them from the final database into build/handoff; `make signoff` runs it first. Sizes from
-run `release`:
+run `views` (commit 666c194):
 
 | View | File in build/handoff | Size (bytes) |
 |---|---|---|
-| GDS, the kit's cells and SRAMs merged | gds/ikaite_eq.gds | 73,022,126 |
+| GDS, the kit's cells and SRAMs merged | gds/ikaite_eq.gds | 72,896,290 |
 | LEF abstract (committed as lef/ikaite_eq.lef) | lef/ikaite_eq.lef | 23,001 |
-| Liberty, func slow / typ / fast (committed in lib/) | lib/ikaite_eq_func_{slow,typ,fast}.lib | 96,873 / 96,870 / 96,877 |
-| Liberty, shift slow / fast (committed in lib/) | lib/ikaite_eq_shift_{slow,fast}.lib | 96,707 / 96,712 |
-| Netlist for simulation and timing | netlist/ikaite_eq.v | 7,892,754 |
-| Netlist with supply pins and physical cells, for LVS | netlist/ikaite_eq_lvs.v | 14,880,972 |
-| SPEF, slow / typ / fast | spef/ikaite_eq_{slow,typ,fast}.spef | 67,005,162 / 67,005,159 / 67,005,162 |
-| SDC, func and shift | sdc/ikaite_eq_{func,shift}.sdc | 58,219 / 57,496 |
+| Liberty, func slow / typ / fast (committed in lib/) | lib/ikaite_eq_func_{slow,typ,fast}.lib | 96,844 / 96,840 / 96,845 |
+| Liberty, shift slow / fast (committed in lib/) | lib/ikaite_eq_shift_{slow,fast}.lib | 96,730 / 96,733 |
+| Netlist for simulation and timing | netlist/ikaite_eq.v | 7,872,671 |
+| Netlist with supply pins and physical cells, for LVS | netlist/ikaite_eq_lvs.v | 14,851,458 |
+| SPEF, slow / typ / fast | spef/ikaite_eq_{slow,typ,fast}.spef | 66,732,183 / 66,732,180 / 66,732,183 |
+| SDC, func and shift | sdc/ikaite_eq_{func,shift}.sdc | 55,519 / 53,592 |
 | Hold-buffer report | hold_buffers.rpt | 369 |
 
 The chip team's notes are doc/integration.rst: pins, clocks and their insertion, port budgets, resets, test
