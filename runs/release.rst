@@ -58,8 +58,8 @@ How the current database was built
    Its own checks passed, and its views were committed as 666c194 (the LEF unchanged).
 7. Run ``rebuild``: a clean clone of f5189bf, started while run views_f5189bf ran and brought to 27b2e85 before its
    func ECO round began, built to GDS alongside. Its databases equalled those of run views byte for
-   byte at every stage compared, 5_1_global, 6_cts, 7_repair, 8_route and 8_2_eco; the later stages had not ended when
-   these notes were written, and were not compared.
+   byte at every stage compared: 5_1_global, 6_cts, 7_repair, 8_route, 8_2_eco, 8_3_eco, 8_4_eco, and 9_final's .odb,
+   DEF and Verilog. No sign-off ran on this clone.
 
 Clock leaves
 ------------

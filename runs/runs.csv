@@ -27,3 +27,4 @@ repeat_0b48029,2026-12-25,0b48029,second clean clone to GDS: every stage databas
 views_d616b18,2026-12-25,d616b18,electrical stage with clock-sink buffers: make signoff (SIGNOFF FAIL: rebuilt; faults: own clock report skew 0.642 ns),0.059,0.00,0.051,0,0,1021952
 trial_leaves,2026-12-25,uncommitted,leaf moves in the electrical stage on the 8_3_eco of views_0b48029 (flow extraction; fast hold -0.003),0.059,0.00,-0.003,0,,
 views_release,2026-12-25,666c194,signoff --release on the database of 27b2e85 with stages reused (SIGNOFF PASS; own checks 7 of 7),0.061,0.00,0.045,0,0,1021776
+rebuild,2026-12-25,27b2e85,clean clone of f5189bf brought to 27b2e85 before its ECO round: 9_final identical to run views (no sign-off),,,,,,

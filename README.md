@@ -29,8 +29,8 @@ of the released commit, and that run has not been made (signoff/pending). What s
   **SIGNOFF PASS**, 32 checks passed, 2 not applicable (frozen: the configuration freezes nothing; levels: no macro
   is a hardened block), with `make own-checks` 7 of 7 and `make handoff-check` within 20 ps (run `views_release`).
   Its database was built in the clone of run views_0b48029, whose stages from 8_2_eco on ran again at 27b2e85; a
-  clean clone brought to the same flow (run `rebuild`) matched it byte for byte up to 8_2_eco, and was not compared
-  further. No `--record` run was made on it: runs/signoff.csv still holds run `candidate_record`.
+  clean clone of f5189bf, brought to 27b2e85 before its ECO round (run `rebuild`), gave the same 9_final database,
+  DEF and netlist byte for byte; no sign-off ran on that clone. No `--record` run was made on it: runs/signoff.csv still holds run `candidate_record`.
 - The candidate of commit 096db29 (runs `candidate` and `candidate_record`, formerly `release` and
   `release_record`) passed as well, but on a placement that the flow no longer reproduces.
 
