@@ -15,8 +15,8 @@ TopMetal1 grey, SRAM outlines yellow), made by `make picture-routed`. `make pict
 
 ## Status
 
-**Release 1.0 is not made yet.** A release needs one `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of the released commit, and that run has not been made (signoff/pending). What stands (runs/release.rst):
+**Release 1.0 candidate.** This commit is released as 1.0 only when one `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout of it passes; runs/release.rst records that run once it is made. What stands (runs/release.rst):
 
 - The flow repeats. Each OpenROAD stage runs under `setarch -R` with a fixed environment (Makefile, `STAGE_ENV`),
   and two clean clones of 0b48029 (runs `views_0b48029` and `repeat_0b48029`) gave byte-identical databases from
@@ -69,8 +69,9 @@ source says otherwise.
 
 Open:
 
-- Release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the released commit, then a
-  `--record` run, README and integration notes from it. Listed in signoff/pending.
+- Release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of this commit, then a `--record`
+  run, README and integration notes from it. signoff/pending is empty for that run, since `--release` allows
+  nothing open; a miss goes back on the list with its figure.
 - doc/integration.rst still gives the figures of run candidate (096db29); the committed views are those of 666c194.
 
 Not covered, or covered only in part:
