@@ -371,14 +371,14 @@ handoff-check:
 	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
 	python3 scripts/handoff/check.py --lib-dir $(HANDOFF_LIBS) | tee $(HANDOFF)/check.txt
 	$(call CHIP,$(HANDOFF_LEF),$(HANDOFF)/check) > $(HANDOFF)/logs/chip.log 2>&1 || { tail -30 $(HANDOFF)/logs/chip.log; exit 1; }
-	grep -E '^TRACKS|^GRID|^ROUTE|^chip:' $(HANDOFF)/logs/chip.log | tee -a $(HANDOFF)/check.txt
+	grep -E '^TRACKS|^GRID|^ROUTE|^ANTENNA|^  [0-9]+ rounds|^chip:' $(HANDOFF)/logs/chip.log | tee -a $(HANDOFF)/check.txt
 	python3 -c "import sys; sys.exit(open('$(HANDOFF)/pins.rst').read() not in open('doc/integration.rst').read())" \
 	  || { echo "the pin table of doc/integration.rst differs from $(HANDOFF)/pins.rst"; exit 1; }
 	@echo "pin table of doc/integration.rst equals $(HANDOFF)/pins.rst"
 
 # The bad cases must fail: a fast view written with all three corners loaded, a
-# LEF that obstructs TopMetal2, and LEFs with clk_eq buried under the
-# obstructions or moved off its track.
+# LEF that obstructs TopMetal2, LEFs with clk_eq buried under the obstructions or
+# moved off its track, and a LEF whose clk_eq has lost its antenna values.
 handoff-check-bad:
 	@mkdir -p $(HANDOFF)/bad/lib $(HANDOFF)/logs
 	MODE=func CORNER=fast LOAD_CORNERS="slow typ fast" OUT=$(HANDOFF)/bad/lib/ikaite_eq_func_fast.lib \
@@ -400,6 +400,10 @@ handoff-check-bad:
 	if $(call CHIP,$(HANDOFF)/bad/shifted.lef,$(HANDOFF)/bad/check) > $(HANDOFF)/logs/chip_shifted.log 2>&1; then \
 	  echo "the chip check passed a LEF with a pin off its track"; exit 1; fi
 	grep -E '^TRACKS [1-9][0-9]* signal pins off' $(HANDOFF)/logs/chip_shifted.log
+	python3 scripts/handoff/bad_lef.py noantenna $(HANDOFF_LEF) $(HANDOFF)/bad/noantenna.lef
+	if python3 scripts/handoff/build.py --check-lef $(HANDOFF)/bad/noantenna.lef > $(HANDOFF)/logs/lef_noantenna.log 2>&1; then \
+	  echo "the abstract's check passed a LEF whose clk_eq has no antenna values"; exit 1; fi
+	grep -E '^FAIL lef: .* without their antenna values' $(HANDOFF)/logs/lef_noantenna.log
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The

@@ -208,6 +208,13 @@ command = "ODB=build/flow/stages/5_1_global.odb openroad -exit -no_init -threads
 says = "FAIL sram_fanin"
 needs = ["build/flow/stages/5_1_global.odb"]
 
+[[fault]]
+name = "lef_without_antenna"
+build = "python3 scripts/handoff/bad_lef.py noantenna build/handoff/lef/ikaite_eq.lef build/handoff/lef/noantenna.lef && mv build/handoff/lef/noantenna.lef build/handoff/lef/ikaite_eq.lef"
+command = "python3 scripts/handoff/build.py --check-lef build/handoff/lef/ikaite_eq.lef"
+says = "without their antenna values"
+needs = ["build/handoff/lef/ikaite_eq.lef", "build/flow/stages/9_final.v"]
+
 # HAND-OFF VIEWS
 # Written by make handoff from the final database.
 [[rebuilt]]

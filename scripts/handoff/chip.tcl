@@ -114,6 +114,29 @@ global_route
 set report $::env(OUT)/chip_drc.rpt
 file delete -force $report
 detailed_route -output_drc $report -droute_end_iter 10
+
+# ANTENNA REPAIR
+# The block's inputs end on small gates (down to 0.11 um2, the abstract's
+# ANTENNAGATEAREA), so a long chip wire into one needs a diode. The chip's
+# antenna repair reads those areas and places diodes in the chip's rows, in up
+# to three rounds on the detailed routes.
+proc diode_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { incr count }
+  }
+  return $count
+}
+set antenna_before [check_antennas]
+set rounds 0
+while {$rounds < 3 && [check_antennas] > 0} {
+  incr rounds
+  repair_antennas -diode_only -ratio_margin 10
+  detailed_placement
+  file delete -force $report
+  detailed_route -output_drc $report -droute_end_iter 10
+}
+set diodes [diode_count $block]
 set signals 0
 set unrouted {}
 foreach net [$block getNets] {
@@ -129,5 +152,25 @@ close $file
 puts "ROUTE $signals signal nets, [llength $unrouted] unrouted, $violations violations"
 if {[llength $unrouted] || $violations || [llength $off_track]} {
   error "chip: the signal pins are not all on tracks and reached cleanly ([lrange [concat $off_track $unrouted] 0 4])"
+}
+
+# ANTENNAS ACROSS THE EDGE
+# The chip's antenna check reads each block pin's gate and diffusion areas from
+# the abstract. Count the inputs that carry a gate area, then check the chip's
+# routes after its repair.
+set with_gate 0
+set inputs 0
+foreach mterm [[$inst getMaster] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+  incr inputs
+  if {[$mterm hasDefaultAntennaModel]} { incr with_gate }
+}
+set antenna_log $::env(OUT)/chip_antenna.rpt
+file delete -force $antenna_log
+set antenna_violations [check_antennas -report_file $antenna_log]
+puts "ANTENNA $with_gate of $inputs block inputs carry a gate area; $antenna_before chip nets broke the antenna rules,\
+  $rounds rounds of repair placed $diodes diodes, $antenna_violations nets break them after"
+if {$antenna_violations ne "" && $antenna_violations > 0} {
+  error "chip: $antenna_violations nets across the block's edge break the antenna rules"
 }
 puts "chip: grid and signal routes reach the block"

@@ -12,7 +12,7 @@ def read_lef(path):
         if re.search(r"USE (POWER|GROUND)", body):
             continue
         direction = re.search(r"DIRECTION (\S+) ;", body).group(1).lower()
-        layer = re.search(r"LAYER (\S+) ;", body).group(1)
+        layer = re.search(r"^      LAYER (\S+) ;", body, re.M).group(1)
         x1, y1, x2, y2 = map(float, re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body).groups())
         if y2 >= height - 1e-3:
             side, position = "north", (x1 + x2) / 2
