@@ -155,7 +155,8 @@ timing-tree: $(STAGES)/$(TREE_STAGE).odb
 
 # CLOCK AND HOLD REPORTS
 # Both read the repaired database by default. After routing, give the final
-# database and its extracted SPEF.
+# database and its extracted SPEF, or the slow, typ and fast SPEF files in that
+# order (CLOCK_SPEF) to time each corner on its own parasitics.
 CLOCK_ODB ?= $(STAGES)/7_repair.odb
 CLOCK_SPEF ?=
 HOLD_ODB ?= $(STAGES)/7_repair.odb
@@ -333,7 +334,7 @@ own-checks: $(FINAL).gds
 	tail -1 $(LOGS)/own_reset_rtl.log; \
 	scripts/reset_xcheck.sh $(FINAL).v > $(LOGS)/own_reset_final.log 2>&1 || failed="$$failed reset_xcheck_final"; \
 	tail -1 $(LOGS)/own_reset_final.log; \
-	python3 scripts/clock_report.py $(FINAL).odb $(FINAL).spef > $(REPORTS)/clock_9_final.rpt 2>&1 || failed="$$failed clock_report"; \
+	python3 scripts/clock_report.py $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_typ.spef $(FINAL)_fast.spef > $(REPORTS)/clock_9_final.rpt 2>&1 || failed="$$failed clock_report"; \
 	tail -1 $(REPORTS)/clock_9_final.rpt; \
 	ODB=$(FINAL).odb $(OPENROAD) scripts/hold_report.tcl > $(LOGS)/own_hold.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_hold.log || failed="$$failed hold_report"; \
 	sed -n '/^cause/,$$p' $(LOGS)/own_hold.log > $(REPORTS)/hold_9_final.rpt; tail -1 $(REPORTS)/hold_9_final.rpt; \

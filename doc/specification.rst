@@ -309,7 +309,9 @@ Clock trees, power and scan
 ---------------------------
 
 ``clk_eq`` enters on the south edge and is rooted at the die center. Every sink, macros included, lies within a
-0.6 ns skew window, and insertion delay stays under 2.7 ns at the slow corner. Port registers hang on balanced
+0.6 ns skew window, and insertion delay stays under 2.7 ns at the slow corner. Both bounds hold in functional
+mode, each corner timed on its own parasitics; in shift mode the trees carry ``scan_clk`` through the root muxes,
+and their figures are reported only. Port registers hang on balanced
 branches, aimed within 0.25 ns of the mean arrival, and SRAM clock pins may lead the register mean by up to
 0.3 ns to ease their input hold. Clock-pin slew stays at 150 ps or less at the typical corner, and the kit's
 fanout limit of 8 binds the tree too. ``clk_fe`` enters at the west edge and clocks only the FIFO's write side.

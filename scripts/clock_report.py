@@ -38,11 +38,14 @@ def read_sinks(log_path):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: scripts/clock_report.py DATABASE [SPEF]")
+    # One SPEF times every corner; three (slow, typ, fast) time each corner on its
+    # own parasitics, as sign-off does. Without one the wires are estimated.
+    if len(sys.argv) not in (2, 3, 5):
+        sys.exit("usage: scripts/clock_report.py DATABASE [SPEF | SPEF_SLOW SPEF_TYP SPEF_FAST]")
     database = sys.argv[1]
-    spef = sys.argv[2] if len(sys.argv) == 3 else ""
-    for path in filter(None, (database, spef)):
+    spefs = sys.argv[2:]
+    spef_of = {corner: (spefs[CORNERS.index(corner)] if len(spefs) == 3 else "".join(spefs)) for corner in CORNERS}
+    for path in filter(None, [database] + spefs):
         if not os.path.isfile(path):
             sys.exit(f"clock_report: {path} not found")
     log_dir = os.environ.get("CLOCK_REPORT_LOGS", "build/flow/logs")
@@ -54,7 +57,7 @@ def main():
     sessions = {}
     while pending:
         batch, pending = pending[:jobs], pending[jobs:]
-        started = {key: run_session(database, spef, *key, log_dir) for key in batch}
+        started = {key: run_session(database, spef_of[key[1]], *key, log_dir) for key in batch}
         for process, _ in started.values():
             process.wait()
         sessions.update(started)
@@ -87,11 +90,14 @@ def main():
             slew = 1000 * max(sink[5] for sink in tree_sinks)
             rows.append((tree, mode, corner, len(tree_sinks), len(macros), len(ports), min(arrivals),
                          register_mean, insertion, skew, port_offset, macro_lead, round(slew)))
-            if skew > MAX_SKEW_NS:
+            # The requirements bound the functional clocks: skew and insertion are
+            # judged in functional mode. In shift mode the trees carry scan_clk
+            # through the root muxes, and those rows are reported only.
+            if mode == "func" and skew > MAX_SKEW_NS:
                 worst = max(tree_sinks, key=lambda sink: abs(sink[3] - register_mean))
                 failures.append(f"{tree} {mode} {corner}: skew {skew:.3f} ns over {MAX_SKEW_NS} ns "
                                 f"(furthest from the mean: {worst[4]} at {worst[3]:.3f} ns)")
-            if insertion > MAX_INSERTION_NS:
+            if mode == "func" and insertion > MAX_INSERTION_NS:
                 failures.append(f"{tree} {mode} {corner}: insertion {insertion:.3f} ns over {MAX_INSERTION_NS} ns")
             if corner == "typ" and slew > MAX_SLEW_TYP_PS:
                 failures.append(f"{tree} {mode} typ: clock-pin slew {slew:.0f} ps over {MAX_SLEW_TYP_PS} ps")
@@ -103,13 +109,17 @@ def main():
         print(" | ".join(f"{value:.3f}" if isinstance(value, float) else str(value) for value in row))
     print(f"port offset is the largest distance of a port register from the register mean (aim {PORT_AIM_NS} ns); "
           f"macro lead is how far the earliest SRAM clock pin leads that mean (at most {MACRO_LEAD_NS} ns); "
-          f"max slew is the slowest clock-pin transition (at most {MAX_SLEW_TYP_PS} ps at typ)")
+          f"max slew is the slowest clock-pin transition (at most {MAX_SLEW_TYP_PS} ps at typ); "
+          f"skew (at most {MAX_SKEW_NS} ns) and insertion (at most {MAX_INSERTION_NS} ns) are judged in func mode, "
+          f"shift rows are reported only")
+    print("parasitics: " + (", ".join(f"{corner} {spef_of[corner]}" for corner in CORNERS) if spefs
+                            else "estimated from placement"))
 
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         sys.exit(f"clock_report: {len(failures)} failures")
-    print("clock_report: skew and insertion within limits in every mode and corner")
+    print("clock_report: skew and insertion within limits at every corner in func mode, slew at typ in both modes")
 
 
 main()

@@ -177,9 +177,9 @@ needs = ["build/flow/stages/5_2_stitch.odb", "build/flow/reports/scan_chains.txt
 [[fault]]
 name = "clock_late_register"
 build = "ODB=build/flow/stages/9_final.odb openroad -exit -no_init -threads 4 tests/cases/clock_bad/make_bad.tcl && mv build/flow/cases/clock_bad.odb build/flow/stages/9_final.odb"
-command = "python3 scripts/clock_report.py build/flow/stages/9_final.odb build/flow/stages/9_final.spef"
+command = "python3 scripts/clock_report.py build/flow/stages/9_final.odb build/flow/stages/9_final_slow.spef build/flow/stages/9_final_typ.spef build/flow/stages/9_final_fast.spef"
 says = "furthest from the mean: output_buffer.sym_tvalid"
-needs = ["build/flow/stages/9_final.odb", "build/flow/stages/9_final.spef"]
+needs = ["build/flow/stages/9_final.odb", "build/flow/stages/9_final_slow.spef", "build/flow/stages/9_final_typ.spef", "build/flow/stages/9_final_fast.spef"]
 
 [[fault]]
 name = "hold_dummy_cells"
