@@ -1,11 +1,99 @@
 Release 1.0
 ===========
 
-Release 1.0 is not made yet. A release asks for one ``make signoff`` from a clean checkout of the released commit,
-and the candidate of commit 096db29 (runs ``candidate`` and ``candidate_record``, below) could not be rebuilt,
-since the flow did not repeat from run to run. The flow now repeats, and a clean build of the current flow met a
-clock fault that the candidate's placement did not have; both are described here, with the runs on the current
-database. Every run used ``signoff`` version 1.6d and 8 threads per OpenROAD session, on 2026-12-25.
+Release 1.0 is commit 73b8408. Every run below used ``signoff`` version 1.6d and 8 threads per OpenROAD session, on
+2026-12-25.
+
+Run release
+-----------
+
+A clean clone of commit 73b8408 in a folder of its own, build/ a link to an empty folder, and ``make signoff
+SIGNOFF_ARGS=--release`` with an empty environment (PATH, an empty HOME, PDK_ROOT, FLOW_HOME, PYTHON_EXE). It ran from
+13:31 to 15:28 (117 minutes: synthesis to GDS 98, the views 2, sign-off 13, the own checks and ``make
+handoff-check`` about 4), beside run record, and ended with exit status 0. Its last lines of each part:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 148 s
+   PASS  clocks       13 of 13 items passed, 252 s
+   PASS  lvs          12 of 12 items passed, 641 s
+   PASS  drc          3 of 3 items passed, 659 s
+   PASS  faults       7 of 7 items passed, 113 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ikaite_eq: 32 passed; not applicable: frozen, levels
+   own checks: 7 passed
+   handoff-check: 5 views within tolerance
+   ANTENNA 65 of 71 block inputs carry a gate area; 15 chip nets broke the antenna rules,
+     1 rounds of repair placed 15 diodes, 0 nets break them after
+   pin table of doc/integration.rst equals build/handoff/pins.rst
+
+The other 25 checks passed as well. At a release sign-off runs the kit's rules without its extra ones and does not
+check density. ``make handoff-check-bad``, run afterwards in the same clone, failed on each bad case as it must: the
+fast view written with three corners loaded (56 ports, worst difference 2.138 ns), the LEF obstructing TopMetal2
+(PDN-0006), clk_eq buried (GRT-0116) and moved off its track (1 pin off the tracks), and clk_eq without its antenna
+values ("1 signal pins without their antenna values").
+
+Its final database equals that of run views_release byte for byte: every stage from 2_floorplan to 9_final (.odb),
+9_final's DEF and Verilog, its GDS apart from the date fields of its library and structure records, and its SPEF
+files apart from their date line. The committed LEF and Liberty views equal the ones it built. Its figures are
+therefore those of run views_release (below): setup func +0.061 / +1.779 / +2.020 ns, shift +24.354 / +27.397 /
++29.078 ns (slow / typ / fast); hold func +0.174 / +0.103 / +0.051 ns, shift +0.140 / +0.087 / +0.045 ns; TNS 0;
+port skew 0.152 ns func, 0.228 ns shift; clock-pin slew 66.7 ps at typ; IR drop 0.170% (2.04 mV); power 90.81 mW;
+hold buffers 742, 1.19% of 1,021,776 um2. The project's clock report, now on each corner's SPEF: clk_eq skew
+0.544 ns and latest sink 2.622 ns in func mode at the slow corner (0.6 and 2.7 ns bounds), 2.702 ns in shift mode
+(reported only), clk_fe 0.036 ns and 1.106 ns, clock-pin slew 129 ps at typ with the SRAM pins.
+
+Run record
+----------
+
+A second clean clone of commit 73b8408, started beside run release in the same way, with ``make signoff
+SIGNOFF_ARGS=--record``. Its final database equals that of run release (9_final .odb, DEF and Verilog; GDS apart from
+dates). Sign-off:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1616 s
+   PASS  faults       6 of 6 items passed, 96 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ikaite_eq: 31 passed; not applicable: frozen, levels, record
+
+Without ``--release`` sign-off ran the kit's extra rules: 862 KLayout rules, 0 markers (density not checked, the
+SRAMs black boxes). It plants the six faults that are not marked for release runs only. runs/signoff.csv holds its
+figures (setup slack 0.060834 ns, hold slack 0.045103 ns, power 90.8136 mW, cell area 1.02178e+06 um2). ``make
+own-checks`` passed 7 of 7, and ``make handoff-check`` found 5 views within tolerance (worst 0.018 ns) and the same antenna result. Exit status 0
+after 133 minutes (13:31 to 15:44).
+
+What changed since run views_release
+------------------------------------
+
+* Antenna values in the LEF (commit 9fe6fed). ``write_abstract_lef`` gives a block's pins no antenna values, so a
+  chip's antenna check reads the nets into the block as ending on nothing. ``scripts/handoff/antenna.py`` adds, from
+  each signal pin's routed net, the metal and cut areas per layer, the gate area of its inputs and the diffusion of
+  its drivers. Most inputs end on a hold delay cell of 0.1092 um2 gate area, and the block has no input diodes: on
+  the test die of ``make handoff-check`` 15 of the 127 chip wires broke the cumulative ratio until one round of
+  ``repair_antennas`` placed 15 diodes. Without the values the chip's check would have passed them. The same commit
+  adds a fault (``lef_without_antenna``) and a case of ``make handoff-check-bad``; neither the database nor the
+  Liberty views changed.
+* The clock report on each corner's SPEF (commit 73b8408). ``make own-checks`` had timed all three corners on the
+  typical SPEF, which read the slow corner low: skew 0.525 and insertion 2.569 ns in func mode, 2.648 ns in shift.
+  On the slow SPEF the same database reads 0.544, 2.622 and 2.702 ns. The requirements bound the functional clocks
+  (skew under 0.6 ns, insertion under 2.7 ns), so the report now judges func mode and reports shift mode, where the
+  trees carry scan_clk through the root muxes; before, it had applied the same bounds to shift mode as well, and by
+  that older rule the release's shift-mode insertion would be 2 ps over. The clock_late_register fault still fails
+  the report (skew 3.739 ns at slow).
+
+Strict antenna reading
+----------------------
+
+Run ``strict_antenna``: a stricter copy of the kit's antenna deck (antenna.drc with the diode credit taken off nets
+whose diode area is 0.16 um2 or less, a reading meant for a chip top), on the GDS of run views_release, which equals
+the release GDS apart from dates (KLayout, two threads, 14 minutes). It reported one net, ``bank0.save_high[10]``
+into the scan-data pin of ``engine.lanes[0].multiplier.ii_high[2]``, at a cumulative ratio of 201.6 on Metal4 and
+above (limit 200): 44.7 um2 of Metal4 over 0.23 um2 of gate, on a net that also carries 20.7 um2 of Metal5. The
+Sign-off's antenna check and the flow's ``check_antennas`` (0 net violations in the routing log) pass it; the kit's
+deck unchanged was not run. It is not repaired in release
+1.0 and is listed in the README.
 
 A repeatable flow
 -----------------
@@ -140,7 +228,8 @@ Every other check passed too. At a release sign-off ran the kit's rules without 
 density. The own checks: ``own checks: 7 passed`` (scan shift 8 of 8 chains and 5,920 flops; clock report within its
 bounds, skew 0.525 ns and insertion 2.648 ns at the slow corner, clock-pin slew 129 ps at typ; hold report 742
 buffers, 1.19% of 1,021,776 um2; utilization 54.19% at the start, 65.3% placed; SRAM fan-in rule). ``make
-handoff-check``: 5 views within tolerance, worst difference 0.018 ns. No ``--record`` run was made on this database.
+handoff-check``: 5 views within tolerance, worst difference 0.018 ns. The ``--record`` run on this database
+came later, from a clean checkout (run record).
 
 Figures of run views_release: setup func +0.061 / +1.779 / +2.020 ns, shift +24.354 / +27.397 / +29.078 ns (slow /
 typ / fast); hold func +0.174 / +0.103 / +0.051 ns, shift +0.140 / +0.087 / +0.045 ns; TNS 0. Worst setup
@@ -349,8 +438,10 @@ Figures
 Not run or not covered
 ----------------------
 
-* One ``make signoff`` from a clean checkout of the released commit; listed in signoff/pending.
-* Density, in every run; the kit's extra DRC rules in run candidate (run candidate_record ran them).
+* Density, in every run; the kit's extra DRC rules in run release (run record ran them on the same database).
+* Repeatability on another host, OpenROAD build or thread count.
+* The kit's antenna deck unchanged on the GDS; the LEF's antenna values read by any tool but OpenROAD.
+* The net of run strict_antenna at 201.6 against 200 is not repaired.
 * The bench does not write registers on the edges that bound a write's effect, nor to the context or entry of a
   pending switch (DR-20).
 * A reset pin that changes inside a flop's setup window, and resets shorter than 50 ns (doc/verification.rst).

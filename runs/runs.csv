@@ -14,7 +14,7 @@ global_route_repair,2026-12-24,uncommitted,global route,-0.078,-0.95,0.021,0,not
 route_final,2026-12-24,uncommitted,routed,0.048,0.00,-0.069,0,0,1535400
 signoff_first,2026-12-24,c6e7f10,sign-off (layout and timing checks),-0.448,,-0.111,0,0,1016922
 signoff_full,2026-12-24,a70fe05,full sign-off in both modes (SIGNOFF PASS),0.045,0.00,0.042,0,0,1019468
-closure,2026-12-25,ddd729f,full sign-off in both modes (SIGNOFF FAIL: gatesim bench power-on window, 5 pins over load),0.023,0.00,0.038,0,0,1018359
+closure,2026-12-25,ddd729f,full sign-off in both modes (SIGNOFF FAIL: gatesim bench power-on window; 5 pins over load),0.023,0.00,0.038,0,0,1018359
 eco_c,2026-12-25,fa25156,func ECO round alone on the 8_route of run closure (load sizing),-0.009,-0.01,0.047,0,,
 eco_d,2026-12-25,8b21f18,func ECO round alone on the 8_route of run closure (with pin swaps),-0.051,-0.21,0.047,0,,
 eco_e,2026-12-25,bf4a595,func ECO round alone on the 8_route of run closure (weak-driver buffers),0.073,0.00,0.051,0,,
@@ -28,3 +28,6 @@ views_d616b18,2026-12-25,d616b18,electrical stage with clock-sink buffers: make 
 trial_leaves,2026-12-25,uncommitted,leaf moves in the electrical stage on the 8_3_eco of views_0b48029 (flow extraction; fast hold -0.003),0.059,0.00,-0.003,0,,
 views_release,2026-12-25,666c194,signoff --release on the database of 27b2e85 with stages reused (SIGNOFF PASS; own checks 7 of 7),0.061,0.00,0.045,0,0,1021776
 rebuild,2026-12-25,27b2e85,clean clone of f5189bf brought to 27b2e85 before its ECO round: 9_final identical to run views (no sign-off),,,,,,
+release,2026-12-25,73b8408,clean checkout: make signoff SIGNOFF_ARGS=--release (SIGNOFF PASS 32; own checks 7 of 7; handoff-check 5 of 5; database equal to views_release),0.061,0.00,0.045,0,0,1021776
+record,2026-12-25,73b8408,second clean checkout: make signoff SIGNOFF_ARGS=--record (SIGNOFF PASS 31 with 862 DRC rules; own checks 7 of 7; database equal to release),0.061,0.00,0.045,0,0,1021776
+strict_antenna,2026-12-25,27b2e85,stricter copy of the kit's antenna deck on the GDS of views_release (1 net at ratio 201.6 of 200),,,,,1,

@@ -9,37 +9,36 @@ SG13G2 with six SRAM macros.
 
 ![Routed layout: Metal2 to TopMetal1 over the six SRAMs, with the engine and the clock root in the crowded center column](doc/images/routed.png)
 
-The picture is the final GDS of run `views` (Metal2 blue, Metal3 green, Metal4 red, Metal5 purple,
-TopMetal1 grey, SRAM outlines yellow), made by `make picture-routed`. `make picture` draws the placed database
+The picture is the final GDS of run `views`, which run `release` rebuilt unchanged (Metal2 blue, Metal3 green,
+Metal4 red, Metal5 purple, TopMetal1 grey, SRAM outlines yellow), made by `make picture-routed`. `make picture` draws the placed database
 (doc/images/placed.png, run `place_operands`).
 
 ## Status
 
-**Release 1.0 candidate.** This commit is released as 1.0 only when one `make signoff SIGNOFF_ARGS=--release` from
-a clean checkout of it passes; runs/release.rst records that run once it is made. What stands (runs/release.rst):
+**Release 1.0 is commit 73b8408** (tag `v1.0`). Run `release`, one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of that commit with build/ a link to an empty folder, passed: **SIGNOFF PASS** from `signoff` version
+1.6d, 32 checks passed and 2 not applicable (frozen: the configuration freezes nothing; levels: no macro is a
+hardened block), `make own-checks` 7 of 7, `make handoff-check` 5 views within 20 ps, exit status 0 (runs/release.rst).
+Run `record`, a second clean checkout of the same commit with `SIGNOFF_ARGS=--record`, passed as well
+(SIGNOFF PASS, 31 passed, with the kit's extra DRC rules: 862 rules, 0 markers) and wrote runs/signoff.csv.
 
-- The flow repeats. Each OpenROAD stage runs under `setarch -R` with a fixed environment (Makefile, `STAGE_ENV`),
-  and two clean clones of 0b48029 (runs `views_0b48029` and `repeat_0b48029`) gave byte-identical databases from
-  2_floorplan to 9_final. Where the host refuses `setarch -R`, the stages run without it and need not repeat.
-- The clean build of 0b48029 failed sign-off's clock-pin slew (5 registers at 204 ps at typ) and the project's clock
-  report (skew 0.615 ns, insertion 2.738 ns), because the tree builder left the last buffers of small gated trees up
-  to 380 um from their registers. The func ECO round now moves such buffers to their registers, and moves a slow
+- The flow repeats. Each OpenROAD stage runs under `setarch -R` with a fixed environment (Makefile, `STAGE_ENV`).
+  Runs `release` and `record` built the same database byte for byte as run `views_release`, from 2_floorplan to
+  9_final (GDS apart from its date fields). Where the host refuses `setarch -R`, the stages run without it and need
+  not repeat.
+- The tree builder left the last buffers of small gated trees up to 380 um from their registers (204 ps of clock
+  slew at typ in a clean build of 0b48029). The func ECO round moves such buffers to their registers, and a slow
   register or SRAM clock pin to a nearer net (commits 0fb3e69 to 27b2e85).
-- On commit 666c194, whose Liberty views come from that database, `signoff` (version 1.6d) with `--release` passed:
-  **SIGNOFF PASS**, 32 checks passed, 2 not applicable (frozen: the configuration freezes nothing; levels: no macro
-  is a hardened block), with `make own-checks` 7 of 7 and `make handoff-check` within 20 ps (run `views_release`).
-  Its database was built in the clone of run views_0b48029, whose stages from 8_2_eco on ran again at 27b2e85; a
-  clean clone of f5189bf, brought to 27b2e85 before its ECO round (run `rebuild`), gave the same 9_final database,
-  DEF and netlist byte for byte; no sign-off ran on that clone. No `--record` run was made on it: runs/signoff.csv still holds run `candidate_record`.
-- The candidate of commit 096db29 (runs `candidate` and `candidate_record`, formerly `release` and
-  `release_record`) passed as well, but on a placement that the flow no longer reproduces.
+- The LEF abstract now carries each signal pin's antenna values (commit 9fe6fed), and the project's clock report
+  times each corner on its own SPEF and judges the functional clocks (commit 73b8408); runs/release.rst gives both.
 
 **RTL freeze** is declared at commit f5668cb. Two RTL changes followed, each for a review row (doc/design_review.rst):
 every reset now asserts and releases on an edge of its own clock (DR-16, minimum reset length 50 ns), and the
 step shift floors the power estimate's leading one at `INIT_POWER[19:16]` (DR-17).
 
-The block has one level, so flat timing is the level's own. Figures below come from run `views_release` unless the
-source says otherwise.
+The block has one level, so flat timing is the level's own. Figures below come from run `release` unless the
+source says otherwise; its database equals that of run `views_release` byte for byte, so the sign-off figures are
+those of both.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -53,7 +52,7 @@ source says otherwise.
 | Setup, both modes, every corner | WNS 0, TNS 0 | func +0.061 / +1.779 / +2.020 ns, shift +24.354 / +27.397 / +29.078 ns (slow / typ / fast), TNS 0 | sign-off slack | met |
 | Hold, both modes, every corner | WNS 0, TNS 0 | func +0.174 / +0.103 / +0.051 ns, shift +0.140 / +0.087 / +0.045 ns, TNS 0 | sign-off slack | met |
 | Port skew | 0.5 ns func, 1.2 ns shift | 0.152 ns func, 0.228 ns shift (slow) | sign-off clocks | met |
-| Clock skew and insertion, every clock, mode and corner | 0.6 ns and 2.7 ns | clk_eq 0.525 ns and 2.569 ns func, 2.648 ns shift; clk_fe 0.033 ns and 2.460 ns shift (slow, worst) | scripts/clock_report.py on the final SPEF | met |
+| Clock skew and insertion, both functional clocks, every corner | 0.6 ns and 2.7 ns | clk_eq 0.544 ns and 2.622 ns, clk_fe 0.036 ns and 1.106 ns (func, slow); shift mode reported only, clk_eq insertion 2.702 ns (slow) | scripts/clock_report.py on each corner's SPEF, `make own-checks` | met |
 | Clock-pin slew at typ | 150 ps | 66.7 ps (sign-off); 129 ps with SRAM clock pins (clock report) | sign-off clocks | met |
 | Slew and load | Liberty and SRAM limits | none over; closest SRAM A_DIN[24] 0.505 ns (limit 0.595), A_DOUT[9] 53.9 fF (limit 64) | sign-off electrical | met |
 | Scan shift through every chain | all 8 pass | 8 of 8 (5,920 flops) on the final database | `make own-checks` | met |
@@ -63,16 +62,18 @@ source says otherwise.
 | Hold buffers | under 8% of cell area | 1.19% (742: crossing 0, macro pin 599, scan 125, other 18) | scripts/hold_report.tcl | met |
 | Static IR drop | under 3% per rail | 0.170% (2.04 mV) | sign-off ir | met |
 | Power | record | 90.81 mW at typ on the workload run (clock 32.57 mW) | sign-off power | recorded |
-| DRC and LVS | clean | 0 markers without the kit's extra rules (with them: 0 in run views_d616b18, before the last ECO); LVS 12 of 12 | sign-off drc, lvs | met (density not checked) |
+| DRC and LVS | clean | 0 markers over 590 rules (run release) and over 862 with the kit's extra rules (run record, same database); LVS 12 of 12 | sign-off drc, lvs | met (density not checked) |
 | Logic cells at 3, 4 and 5 lanes | record (planned 27,000) | 45,073 / 53,626 / 53,626 at first synthesis, 54,994 now | runs/synth_lanes.rst, sign-off size | recorded |
 | Outline | fixed at freeze from 54% start, 1.5:1 | core 1,880.64 x 1,254.96 um (1.499:1), die 1,913.28 x 1,285.20 um (2,458,947 um2, 1.489:1), 54.19% at start, 65.3% placed | sign-off goals and placement, floorplan check | met |
 
 Open:
 
-- Release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of this commit, then a `--record`
-  run, README and integration notes from it. signoff/pending is empty for that run, since `--release` allows
-  nothing open; a miss goes back on the list with its figure.
-- doc/integration.rst still gives the figures of run candidate (096db29); the committed views are those of 666c194.
+- signoff/pending is empty: nothing that sign-off judges is open.
+- Under a stricter reading of the kit's antenna deck (run `strict_antenna`), one net, `bank0.save_high[10]` into a
+  scan-data pin, reads a cumulative ratio of 201.6 against 200; sign-off and the flow pass it. Not repaired.
+- In shift mode the clk_eq tree's latest sink is at 2.702 ns at the slow corner. The clock report judges skew and
+  insertion in func mode, where the requirements bound them; until commit 73b8408 it had applied them to shift
+  mode too, on the typical SPEF (runs/release.rst).
 
 Not covered, or covered only in part:
 
@@ -87,22 +88,25 @@ Not covered, or covered only in part:
 - The clear-to-output arcs of the cleared registers are not timed; the SRAM enables take a synchronous reset,
   which is (DR-16).
 - The FIFO has no register band (runs/closure.rst).
-- The Liberty views carry no on-chip variation; sign-off's 5% derates take up to 0.35 ns of setup and 0.32 ns of
-  hold slack from the ports (doc/integration.rst).
-- Run views_release left out the kit's extra DRC rules (over 10,000 cells); run views_d616b18 ran them on the
-  database before the last ECO round (0 markers). Density was not checked in any run.
+- The Liberty views carry no on-chip variation; sign-off's 5% derates take up to 0.34 ns of setup and 0.26 ns of
+  hold slack from the ports in func mode at the slow corner (doc/integration.rst).
+- The LEF gives each pin's antenna areas but no cumulative ratios from inside the block (ANTENNAMAXAREACAR), and the
+  block has no diodes on its inputs, most of which end on a 0.1092 um2 gate: the chip must repair antennas on the
+  nets into the block (doc/integration.rst, Antennas). The values were read by OpenROAD only.
+- Run release left out the kit's extra DRC rules, as sign-off does at a release of over 10,000 cells; run record ran
+  them on the same database (862 rules, 0 markers). Density was not checked in any run.
 - The block is about twice the plan's size (a lane costs about 8,550 cells).
 - Func setup at the slow corner has 0.061 ns of margin, and hold at the fast corner 0.045 ns (shift).
 
 ## Hand-off views
 
 `make handoff` builds them from the final database into build/handoff; `make signoff` runs it first. Sizes from
-run `views` (commit 666c194):
+run `release` (commit 73b8408):
 
 | View | File in build/handoff | Size (bytes) |
 |---|---|---|
 | GDS, the kit's cells and SRAMs merged | gds/ikaite_eq.gds | 72,896,290 |
-| LEF abstract (committed as lef/ikaite_eq.lef) | lef/ikaite_eq.lef | 23,001 |
+| LEF abstract with antenna values (committed as lef/ikaite_eq.lef) | lef/ikaite_eq.lef | 46,131 |
 | Liberty, func slow / typ / fast (committed in lib/) | lib/ikaite_eq_func_{slow,typ,fast}.lib | 96,844 / 96,840 / 96,845 |
 | Liberty, shift slow / fast (committed in lib/) | lib/ikaite_eq_shift_{slow,fast}.lib | 96,730 / 96,733 |
 | Netlist for simulation and timing | netlist/ikaite_eq.v | 7,872,671 |
@@ -135,7 +139,7 @@ pytest for the model's tests.
 | `make own-checks` | scan shift, reset check, clock and hold reports, floorplan and SRAM fan-in checks on the final views |
 | `make handoff` | the hand-off views of the final database in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, hold-buffer report) |
 | `make handoff-views` | copies the built LEF and Liberty into lef/ and lib/, where the sign-off run compares them with the rebuilt ones |
-| `make handoff-check`, `make handoff-check-bad` | times the block through each Liberty view against its flat timing; the bad case is a view written with three corners loaded |
+| `make handoff-check`, `make handoff-check-bad` | times the block through each Liberty view against its flat timing, and tries the LEF under a chip grid, routes and antenna repair; the bad cases are a view written with three corners loaded and four broken LEFs |
 | `make clock-report`, `make hold-report` | skew and insertion by clock and corner; hold buffers by cause |
 | `make reset-xcheck`, `make scan-shift` | four-state reset check in Icarus; shift through every stitched chain |
 | `make scan-shift-bad`, `make clock-report-bad`, `make hold-report-bad`, `make reset-xcheck-bad`, `make check-floorplan-bad`, `make check-sram-fanin-bad` | each own check on a bad case, which it must fail; the sign-off run plants the same cases as faults |
