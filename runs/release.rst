@@ -83,6 +83,16 @@ What changed since run views_release
   that older rule the release's shift-mode insertion would be 2 ps over. The clock_late_register fault still fails
   the report (skew 3.739 ns at slow).
 
+SRAM paths of the release database
+----------------------------------
+
+``ODB=build/flow/stages/9_final.odb SPEF=build/flow/stages/9_final_slow.spef openroad -exit -no_init -threads 4
+scripts/sram_paths.tcl`` in the clone of run release, slow corner: worst read path slack bank0 +1.129, bank1 +1.013,
+bank2 +1.044, bank3 +0.679, plan +1.162 and FIFO +1.153 ns; worst input path slack from +1.164 ns (bank0
+``A_DIN[27]``) to +5.808 ns (FIFO ``B_MEN``). The script counts 192 capture and 65 access registers for each bank, the
+farthest capture register 56 to 63 um and the farthest access register 418 to 441 um from the pin it serves; the
+FIFO, which has no band, has 26 capture registers up to 219 um away.
+
 Strict antenna reading
 ----------------------
 
