@@ -406,6 +406,25 @@ handoff-check-bad:
 	  echo "the abstract's check passed a LEF whose clk_eq has no antenna values"; exit 1; fi
 	grep -E '^FAIL lef: .* without their antenna values' $(HANDOFF)/logs/lef_noantenna.log
 
+# ECO SOURCE
+# Release 1.1 adds STATUS[17:10] and SWITCHES as an ECO on the 1.0 database. The
+# patches in eco/ are applied to a copy of the sources under build/eco/src, which
+# gets its own design.json.
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl tb model tests design.json
+.PHONY: eco-source
+$(eval $(call hash_rule,eco_source,$(ECO_PATCHES) scripts/eco/design_json.py $(shell find $(ECO_COPIED) -type f | sort)))
+eco-source: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(HASH)/eco_source.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
+	mv $(ECO_SRC)/design.json.new $@
+
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The
 # three syntheses run side by side, one thread each.

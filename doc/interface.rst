@@ -563,7 +563,8 @@ saturate at 0xFFFF and are cleared only by ``eq_rst_n``.
      - ``STATUS``
      - RO
      - 0
-     - [6:0] live context, [7] live-context valid, [8] stream aligned, [9] dwell switch pending
+     - [6:0] live context, [7] live-context valid, [8] stream aligned, [9] dwell switch pending, [17:10] plan
+       entry of the live dwell
    * - 0x02
      - ``REF_AMP``
      - RW
@@ -619,6 +620,29 @@ saturate at 0xFFFF and are cleared only by ``eq_rst_n``.
      - RO
      - 0
      - [15:0] samples discarded by pairing
+   * - 0x0D
+     - ``SWITCHES``
+     - RO
+     - 0
+     - [15:0] dwell switches that loaded the live taps
+
+Switch read-back
+~~~~~~~~~~~~~~~~
+
+``STATUS[17:10]`` and ``SWITCHES`` are new in release 1.1. Release 1.0 reads both as zero.
+
+A switch is complete at the ``clk_eq`` edge L that loads the live taps, which is the slot start of the first symbol
+of the new dwell (the symbol that carries ``sym_tuser[2]``). At edge L the live context, the valid bit and
+``STATUS[17:10]`` take the new dwell's values, and ``SWITCHES`` counts one. ``STATUS[17:10]`` is the ``dwell_slot``
+value sampled with the strobe that started the switch. Every switch counts, whichever load rule applied (fresh
+start, kept or restored from the banks). A replaced strobe loads nothing and is not counted, and a strobe that
+``eq_rst_n`` drops is not counted either. Both fields read zero after ``eq_rst_n`` and keep their values through
+``fe_rst_n`` alone.
+
+Let edge a be the ``clk_eq`` edge that accepts the last byte of a REG_READ. The answer carries the register values
+held after edge a+1. A switch completed at edge a+1 or earlier is seen, and one completed at edge a+2 or later is
+not. A read that meets a switch therefore returns either the whole state before the switch or the whole state after
+it, since ``STATUS`` and ``SWITCHES`` change at the same edge.
 
 Writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~

@@ -89,20 +89,6 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 8.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
 name = "smp_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]

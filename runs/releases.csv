@@ -1,0 +1,2 @@
+release,commit,run,verdict
+1.0,73b8408,release,SIGNOFF PASS (signoff 1.6d --release; run record --record: SIGNOFF PASS)

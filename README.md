@@ -15,7 +15,7 @@ Metal4 red, Metal5 purple, TopMetal1 grey, SRAM outlines yellow), made by `make 
 
 ## Status
 
-**Release 1.0 is commit 73b8408** (tag `v1.0`). Run `release`, one `make signoff SIGNOFF_ARGS=--release` from a
+**Release 1.0 is commit 73b8408** (runs/releases.csv). Run `release`, one `make signoff SIGNOFF_ARGS=--release` from a
 clean checkout of that commit with build/ a link to an empty folder, passed: **SIGNOFF PASS** from `signoff` version
 1.6d, 32 checks passed and 2 not applicable (frozen: the configuration freezes nothing; levels: no macro is a
 hardened block), `make own-checks` 7 of 7, `make handoff-check` 5 views within 20 ps, exit status 0 (runs/release.rst).
