@@ -115,19 +115,22 @@ final: $(STAGES)/9_final.odb
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-gds: $(STAGES)/9_final.gds
-$(STAGES)/9_final.gds: $(STAGES)/9_final.odb
+define gds_rule
+$(1)/9_final.gds: $(1)/9_final.odb
 	@mkdir -p $(LOGS)
-	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(STAGES)/klayout.lyt --reference-dir $(STAGES) \
+	$$$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(1)/klayout.lyt --reference-dir $(1) \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
-	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOGS)/9_gds.log 2>&1
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(1)/9_gds.log 2>&1
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=ikaite_eq -rd in_def=$(STAGES)/9_final.def \
+	  klayout -zz -rd design_name=ikaite_eq -rd in_def=$(1)/9_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(STAGES)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/9_gds.log 2>&1 || { tail -30 $(LOGS)/9_gds.log; exit 1; }
-	@! grep -E '^\[ERROR|ERROR' $(LOGS)/9_gds.log
+	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/9_gds.log 2>&1 || { tail -30 $(1)/9_gds.log; exit 1; }
+	@! grep -E '^\[ERROR|ERROR' $(1)/9_gds.log
+endef
+gds: $(STAGES)/9_final.gds
+$(eval $(call gds_rule,$(STAGES)))
 
 # PLACED TIMING
 # Slow corner, ideal clocks, both modes.
@@ -209,7 +212,8 @@ early: $(EARLY_ODB)
 
 # Every landing: the sign-off tool's function checks, the model's own tests,
 # the flow through global placement with its checks, the early sign-off run on
-# that database, and the floorplan and SRAM fan-in checks on their bad cases.
+# that database, the floorplan and SRAM fan-in checks on their bad cases, and
+# the function checks and model tests of the ECO's patched copy.
 # The goals are left to the whole run, since the outline's need a layout.
 ci:
 	signoff run signoff/ikaite_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -218,7 +222,10 @@ ci:
 	$(MAKE) --no-print-directory early EARLY_ODB=$(STAGES)/5_1_global.odb
 	$(MAKE) --no-print-directory check-floorplan-bad BAD_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-sram-fanin-bad BAD_STAGE=5_1_global
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/ikaite_eq_switches.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
+	python3 -m pytest -q $(ECO_SRC)/model
+	@echo "ci: 8 passed, 0 failed"
 
 # LAYOUT PICTURE
 # doc/images/placed.png is generated from the placed database by this target.
@@ -324,24 +331,29 @@ signoff: $(FINAL).gds
 	exit $$status
 
 # The project's own checks on the final database, its SPEF and its netlist.
+# The ECO runs them on its own database, chains and RTL.
+OWN_REPORTS ?= $(REPORTS)
+OWN_LOGS ?= $(LOGS)
+OWN_RTL ?= $(RTL_DIR)
+SIMCHECK ?= build/simcheck
 own-checks: $(FINAL).gds
-	@mkdir -p $(REPORTS) $(LOGS)
+	@mkdir -p $(OWN_REPORTS) $(OWN_LOGS)
 	failed=""; \
-	python3 scripts/scan_shift.py $(FINAL).odb --chains $(REPORTS)/scan_chains.txt --out build/simcheck/scan_shift_final --threads 3 \
-	  > $(LOGS)/own_scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	tail -1 $(LOGS)/own_scan_shift.log; \
-	scripts/reset_xcheck.sh $(RTL_DIR) > $(LOGS)/own_reset_rtl.log 2>&1 || failed="$$failed reset_xcheck_rtl"; \
-	tail -1 $(LOGS)/own_reset_rtl.log; \
-	scripts/reset_xcheck.sh $(FINAL).v > $(LOGS)/own_reset_final.log 2>&1 || failed="$$failed reset_xcheck_final"; \
-	tail -1 $(LOGS)/own_reset_final.log; \
-	python3 scripts/clock_report.py $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_typ.spef $(FINAL)_fast.spef > $(REPORTS)/clock_9_final.rpt 2>&1 || failed="$$failed clock_report"; \
-	tail -1 $(REPORTS)/clock_9_final.rpt; \
-	ODB=$(FINAL).odb $(OPENROAD) scripts/hold_report.tcl > $(LOGS)/own_hold.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_hold.log || failed="$$failed hold_report"; \
-	sed -n '/^cause/,$$p' $(LOGS)/own_hold.log > $(REPORTS)/hold_9_final.rpt; tail -1 $(REPORTS)/hold_9_final.rpt; \
-	ODB=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/own_floorplan.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_floorplan.log || failed="$$failed check_floorplan"; \
-	grep -E '^(PASS|FAIL) utilization' $(LOGS)/own_floorplan.log; tail -1 $(LOGS)/own_floorplan.log; \
-	ODB=$(FINAL).odb $(OPENROAD) scripts/check_sram_fanin.tcl > $(LOGS)/own_sram_fanin.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(LOGS)/own_sram_fanin.log || failed="$$failed sram_fanin"; \
-	grep -E '^(PASS|FAIL) sram_fanin' $(LOGS)/own_sram_fanin.log || tail -1 $(LOGS)/own_sram_fanin.log; \
+	python3 scripts/scan_shift.py $(FINAL).odb --chains $(OWN_REPORTS)/scan_chains.txt --out $(SIMCHECK)/scan_shift_final --threads 3 \
+	  > $(OWN_LOGS)/own_scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	tail -1 $(OWN_LOGS)/own_scan_shift.log; \
+	scripts/reset_xcheck.sh $(OWN_RTL) > $(OWN_LOGS)/own_reset_rtl.log 2>&1 || failed="$$failed reset_xcheck_rtl"; \
+	tail -1 $(OWN_LOGS)/own_reset_rtl.log; \
+	scripts/reset_xcheck.sh $(FINAL).v > $(OWN_LOGS)/own_reset_final.log 2>&1 || failed="$$failed reset_xcheck_final"; \
+	tail -1 $(OWN_LOGS)/own_reset_final.log; \
+	CLOCK_REPORT_LOGS=$(OWN_LOGS) python3 scripts/clock_report.py $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_typ.spef $(FINAL)_fast.spef > $(OWN_REPORTS)/clock_9_final.rpt 2>&1 || failed="$$failed clock_report"; \
+	tail -1 $(OWN_REPORTS)/clock_9_final.rpt; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/hold_report.tcl > $(OWN_LOGS)/own_hold.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(OWN_LOGS)/own_hold.log || failed="$$failed hold_report"; \
+	sed -n '/^cause/,$$p' $(OWN_LOGS)/own_hold.log > $(OWN_REPORTS)/hold_9_final.rpt; tail -1 $(OWN_REPORTS)/hold_9_final.rpt; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_LOGS)/own_floorplan.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(OWN_LOGS)/own_floorplan.log || failed="$$failed check_floorplan"; \
+	grep -E '^(PASS|FAIL) utilization' $(OWN_LOGS)/own_floorplan.log; tail -1 $(OWN_LOGS)/own_floorplan.log; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/check_sram_fanin.tcl > $(OWN_LOGS)/own_sram_fanin.log 2>&1 && ! grep -qE '^\[ERROR|^Error' $(OWN_LOGS)/own_sram_fanin.log || failed="$$failed sram_fanin"; \
+	grep -E '^(PASS|FAIL) sram_fanin' $(OWN_LOGS)/own_sram_fanin.log || tail -1 $(OWN_LOGS)/own_sram_fanin.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: 7 passed"
 
@@ -370,7 +382,7 @@ HANDOFF_LEF ?= $(HANDOFF)/lef/ikaite_eq.lef
 CHIP = LEF=$(1) TOP=$(2)/top.v OUT=$(2) openroad -exit -no_init -threads 4 scripts/handoff/chip.tcl
 handoff-check:
 	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
-	python3 scripts/handoff/check.py --lib-dir $(HANDOFF_LIBS) | tee $(HANDOFF)/check.txt
+	python3 scripts/handoff/check.py --lib-dir $(HANDOFF_LIBS) --out $(HANDOFF)/check | tee $(HANDOFF)/check.txt
 	$(call CHIP,$(HANDOFF_LEF),$(HANDOFF)/check) > $(HANDOFF)/logs/chip.log 2>&1 || { tail -30 $(HANDOFF)/logs/chip.log; exit 1; }
 	grep -E '^TRACKS|^GRID|^ROUTE|^ANTENNA|^  [0-9]+ rounds|^chip:' $(HANDOFF)/logs/chip.log | tee -a $(HANDOFF)/check.txt
 	python3 -c "import sys; sys.exit(open('$(HANDOFF)/pins.rst').read() not in open('doc/integration.rst').read())" \
@@ -424,6 +436,118 @@ $(ECO_SRC)/design.json: $(HASH)/eco_source.sha
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	python3 scripts/eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
 	mv $(ECO_SRC)/design.json.new $@
+
+# SWITCH COUNTER
+# SWITCHES saturates only after 65,535 switches, which the bench's twelve runs
+# cannot afford. tests/switch_count_tb.sv in the patched copy drives 65,537 of
+# them on the RTL (about 20 s of simulation), and its bad case must fail on a
+# counter that wraps.
+SWITCH_COUNT = $(ECO)/switch_count
+SWITCH_COUNT_MODELS = $(foreach m,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/$(m).v)
+define switch_count
+	rm -rf $(SWITCH_COUNT)/$(1)/obj && mkdir -p $(SWITCH_COUNT)/$(1)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	  --timescale 1ns/1ps -CFLAGS -O2 --Mdir $(SWITCH_COUNT)/$(1)/obj --top-module switch_count_tb -o switch_count \
+	  $(ECO_SRC)/tests/switch_count_tb.sv $(2)/*.v $(SWITCH_COUNT_MODELS) > $(SWITCH_COUNT)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(SWITCH_COUNT)/$(1)/build.log; exit 1; }
+	$(SWITCH_COUNT)/$(1)/obj/switch_count > $(SWITCH_COUNT)/$(1)/run.log 2>&1 || true
+endef
+
+.PHONY: eco-switch-count eco-switch-count-bad
+eco-switch-count: $(ECO_SRC)/design.json
+	$(call switch_count,good,$(ECO_SRC)/rtl)
+	grep -E '^(INFO|SWITCH COUNT)' $(SWITCH_COUNT)/good/run.log
+	grep -q '^SWITCH COUNT PASS' $(SWITCH_COUNT)/good/run.log
+
+eco-switch-count-bad: $(ECO_SRC)/design.json
+	rm -rf $(SWITCH_COUNT)/bad && mkdir -p $(SWITCH_COUNT)/bad && cp -r $(ECO_SRC)/rtl $(SWITCH_COUNT)/bad/
+	patch -d $(SWITCH_COUNT)/bad -p1 -s < $(ECO_SRC)/tests/faults/switches_wrap.patch
+	$(call switch_count,bad,$(SWITCH_COUNT)/bad/rtl)
+	if grep -q '^SWITCH COUNT PASS' $(SWITCH_COUNT)/bad/run.log; then \
+	  echo "the switch count passed a SWITCHES counter that wraps"; exit 1; fi
+	grep '^SWITCH COUNT FAIL SWITCHES 00000001 after 65537 switches' $(SWITCH_COUNT)/bad/run.log
+
+# ECO SYNTHESIS AND PATCH
+# The patched copy goes through ORFS's synthesis with the settings of 1.0, as
+# its own variant. scripts/eco/cones.py compares the two netlists and lists the
+# cells that the routed 1.0 database needs.
+ECO_SYNTH_DIR = $(BUILD)/orfs/results/ihp-sg13g2/ikaite_eq/eco
+ECO_NETLIST = $(ECO_SYNTH_DIR)/1_2_yosys.v
+ECO_STAGES = $(ECO)/stages
+ECO_REPORTS = $(ECO)/reports
+ECO_LOGS = $(ECO)/logs
+CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: eco-synth eco-patch eco-place eco-repair eco-route eco-final
+$(eval $(call hash_rule,eco_synth,$(HASH)/eco_source.sha flow/config.mk))
+$(eval $(call hash_rule,eco_cones,scripts/eco/cones.py $(SYNTH_DIR)/1_2_yosys.v $(ECO_NETLIST) $(STAGES)/9_final.v))
+$(eval $(call hash_rule,eco_patch,$(SETUP) eco/patch.tcl constraints/flow.sdc $(ECO)/patch.txt $(STAGES)/9_final.odb $(REPORTS)/scan_chains.txt))
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(HASH)/eco_synth.sha $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk RTL_DIR=$(ECO_SRC)/rtl LANES=$(LANES) FLOW_VARIANT=eco clean_synth
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk RTL_DIR=$(ECO_SRC)/rtl LANES=$(LANES) FLOW_VARIANT=eco synth
+
+eco-patch: $(ECO)/patch.txt
+$(ECO)/patch.txt: $(HASH)/eco_cones.sha
+	@mkdir -p $(ECO_LOGS)
+	python3 scripts/eco/cones.py $(SYNTH_DIR)/1_2_yosys.v $(ECO_NETLIST) $(STAGES)/9_final.v $(CELL_LIB) $@.new > $(ECO_LOGS)/cones.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/cones.log; exit 1; }
+	grep -v '^CHANGED' $(ECO_LOGS)/cones.log
+	mv $@.new $@
+
+# ECO STAGES
+define eco_stage_rule
+$(ECO_STAGES)/$(1).odb: $(HASH)/$(2).sha
+	@mkdir -p $(ECO_LOGS)
+	$$(call STAGE_OPENROAD,$(4)) $(3) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(ECO_LOGS)/$(1).log
+endef
+
+$(eval $(call hash_rule,eco_repair,$(SETUP) eco/repair.tcl constraints/flow.sdc $(ECO_STAGES)/1_patch.odb))
+$(eval $(call eco_stage_rule,1_patch,eco_patch,eco/patch.tcl))
+$(eval $(call eco_stage_rule,2_repair,eco_repair,eco/repair.tcl))
+$(eval $(call hash_rule,eco_route,$(SETUP) eco/route.tcl $(ECO_STAGES)/2_repair.odb))
+$(eval $(call hash_rule,eco_finish,$(SETUP) eco/finish.tcl flow/extract.tcl $(ECO_STAGES)/3_route.odb))
+$(eval $(call eco_stage_rule,3_route,eco_route,eco/route.tcl))
+$(eval $(call eco_stage_rule,9_final,eco_finish,eco/finish.tcl))
+eco-place: $(ECO_STAGES)/1_patch.odb
+eco-repair: $(ECO_STAGES)/2_repair.odb
+eco-route: $(ECO_STAGES)/3_route.odb
+eco-final: $(ECO_STAGES)/9_final.odb
+
+# ECO VIEWS AND CHECKS
+# The ECO database gets the GDS, the hand-off views and the own checks of 1.0,
+# each in a folder of its own under build/eco.
+ECO_FINAL = $(ECO_STAGES)/9_final
+ECO_HANDOFF = $(ECO)/handoff
+.PHONY: eco-gds eco-handoff eco-handoff-check eco-own-checks eco-views eco-lib-compare
+$(eval $(call gds_rule,$(ECO_STAGES)))
+eco-gds: $(ECO_FINAL).gds
+
+eco-handoff:
+	@mkdir -p $(ECO_HANDOFF)
+	STAGE_DIR=$(ECO_STAGES) HANDOFF_DIR=$(ECO_HANDOFF) $${PYTHON_EXE:-python3} scripts/handoff/build.py | tee $(ECO_HANDOFF)/handoff.txt
+
+eco-handoff-check:
+	STAGE_DIR=$(ECO_STAGES) $(MAKE) --no-print-directory handoff-check HANDOFF=$(ECO_HANDOFF)
+
+# The committed views of release 1.1, copied from the built ones.
+eco-views:
+	mkdir -p lib/switches
+	cp $(ECO_HANDOFF)/lib/ikaite_eq_*.lib lib/switches/
+
+# Each Liberty view of the ECO against the committed one of 1.0: only arcs of
+# the configuration ports may move.
+eco-lib-compare:
+	status=0; \
+	for view in func_slow func_typ func_fast shift_slow shift_fast; do \
+	  python3 scripts/eco/lib_compare.py lib/ikaite_eq_$$view.lib $(ECO_HANDOFF)/lib/ikaite_eq_$$view.lib --allowed 'cfg_*' || status=1; \
+	done; \
+	exit $$status
+
+eco-own-checks: $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory own-checks FINAL=$(ECO_FINAL) OWN_REPORTS=$(ECO_REPORTS) OWN_LOGS=$(ECO_LOGS) \
+	  OWN_RTL=$(ECO_SRC)/rtl SIMCHECK=build/simcheck/eco
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The

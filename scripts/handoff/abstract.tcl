@@ -3,7 +3,7 @@ foreach name {LEF LVS} {
     error "abstract: $name is not set"
   }
 }
-read_db build/flow/stages/9_final.odb
+read_db [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/flow/stages"}]/9_final.odb
 
 # LAYOUT ABSTRACT
 # Every layer that holds a shape is obstructed over the whole block. Nothing of

@@ -7,7 +7,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 VIEWS = (("func", "slow"), ("func", "typ"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
-NETLIST = "build/flow/stages/9_final.v"
+STAGES = os.environ.get("STAGE_DIR", "build/flow/stages")
+NETLIST = os.path.join(STAGES, "9_final.v")
 # The view keeps one clock-to-output per edge, from the latest path, so the
 # earliest arrival at an output reads up to 15 ps late at the slow corner.
 TOLERANCE_NS = 0.020
@@ -211,8 +212,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     options = parser.parse_args()
     for name in ["9_final.odb", "9_final.v"] + [f"9_final_{corner}.spef" for corner in ("slow", "typ", "fast")]:
-        if not os.path.isfile(os.path.join("build/flow/stages", name)):
-            sys.exit(f"handoff-check: build/flow/stages/{name} not found")
+        if not os.path.isfile(os.path.join(STAGES, name)):
+            sys.exit(f"handoff-check: {STAGES}/{name} not found")
     os.makedirs(options.out, exist_ok=True)
     top_netlist(os.path.join(options.out, "top.v"))
 

@@ -12,6 +12,9 @@ set corner $::env(CORNER)
 # not reach the reduced parasitics of the port's net.
 set corners [list $corner]
 source flow/setup.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set stage_dir $::env(STAGE_DIR)
+}
 set_thread_count 4
 read_db $stage_dir/9_final.odb
 read_spef $stage_dir/9_final_$corner.spef

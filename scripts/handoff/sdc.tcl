@@ -9,6 +9,9 @@ foreach name {MODE OUT} {
 # every corner, as at sign-off.
 set corners {slow typ fast}
 source flow/setup.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set stage_dir $::env(STAGE_DIR)
+}
 set_thread_count 4
 read_db $stage_dir/9_final.odb
 foreach corner $corners {

@@ -15,6 +15,9 @@ if {[info exists ::env(LOAD_CORNERS)] && $::env(LOAD_CORNERS) ne ""} {
   set corners $::env(LOAD_CORNERS)
 }
 source flow/setup.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set stage_dir $::env(STAGE_DIR)
+}
 set_thread_count 4
 read_db $stage_dir/9_final.odb
 foreach loaded $corners {
