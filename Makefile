@@ -26,6 +26,15 @@ LOGS = $(BUILD)/logs
 SYNTH_DIR = $(BUILD)/orfs/results/ihp-sg13g2/ikaite_eq/base
 SYNTH_ODB = $(SYNTH_DIR)/1_synth.odb
 
+# The ECO of release 1.1 builds under build/eco.
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_STAGES = $(ECO)/stages
+ECO_REPORTS = $(ECO)/reports
+ECO_LOGS = $(ECO)/logs
+ECO_FINAL = $(ECO_STAGES)/9_final
+ECO_HANDOFF = $(ECO)/handoff
+
 RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
 SDC = $(sort $(wildcard constraints/*.sdc))
 SETUP = flow/setup.tcl
@@ -314,12 +323,15 @@ scan-shift-bad: $(STAGES)/5_2_stitch.odb
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, every check of the
 # sign-off tool in both modes at every corner, then the project's own checks on
-# the final views and the views against the layout. Each part runs even when an
-# earlier one fails, and the target fails if any did.
+# the final views and the views against the layout. The same follows for the
+# ECO of release 1.1 on that database, with its own configuration. Each part
+# runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/ikaite_eq
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_OUT ?= build/signoff/ikaite_eq_switches
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 FINAL = $(STAGES)/9_final
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-eco own-checks
 signoff: $(FINAL).gds
 	@mkdir -p $(REPORTS)
 	status=0; \
@@ -328,6 +340,19 @@ signoff: $(FINAL).gds
 	grep -q '^SIGNOFF PASS' $(REPORTS)/signoff.txt || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-eco: $(ECO_FINAL).gds
+	@mkdir -p $(ECO_REPORTS)
+	status=0; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	signoff run signoff/ikaite_eq_switches.toml --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) 2>&1 | tee $(ECO_REPORTS)/signoff.txt || status=1; \
+	grep -q '^SIGNOFF PASS' $(ECO_REPORTS)/signoff.txt || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff-check || status=1; \
+	$(MAKE) --no-print-directory eco-lib-compare || status=1; \
+	$(MAKE) --no-print-directory eco-switch-count || status=1; \
 	exit $$status
 
 # The project's own checks on the final database, its SPEF and its netlist.
@@ -422,8 +447,6 @@ handoff-check-bad:
 # Release 1.1 adds STATUS[17:10] and SWITCHES as an ECO on the 1.0 database. The
 # patches in eco/ are applied to a copy of the sources under build/eco/src, which
 # gets its own design.json.
-ECO = build/eco
-ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb model tests design.json
 .PHONY: eco-source
@@ -473,14 +496,17 @@ eco-switch-count-bad: $(ECO_SRC)/design.json
 # cells that the routed 1.0 database needs.
 ECO_SYNTH_DIR = $(BUILD)/orfs/results/ihp-sg13g2/ikaite_eq/eco
 ECO_NETLIST = $(ECO_SYNTH_DIR)/1_2_yosys.v
-ECO_STAGES = $(ECO)/stages
-ECO_REPORTS = $(ECO)/reports
-ECO_LOGS = $(ECO)/logs
 CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 .PHONY: eco-synth eco-patch eco-place eco-repair eco-route eco-final
 $(eval $(call hash_rule,eco_synth,$(HASH)/eco_source.sha flow/config.mk))
 $(eval $(call hash_rule,eco_cones,scripts/eco/cones.py $(SYNTH_DIR)/1_2_yosys.v $(ECO_NETLIST) $(STAGES)/9_final.v))
 $(eval $(call hash_rule,eco_patch,$(SETUP) eco/patch.tcl constraints/flow.sdc $(ECO)/patch.txt $(STAGES)/9_final.odb $(REPORTS)/scan_chains.txt))
+
+# Files that 1.0's stages write beside their databases
+$(STAGES)/9_final.v: $(STAGES)/9_final.odb
+	@test -f $@
+$(REPORTS)/scan_chains.txt: $(STAGES)/5_2_stitch.odb
+	@test -f $@
 
 eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(HASH)/eco_synth.sha $(ECO_SRC)/design.json
@@ -507,8 +533,10 @@ $(eval $(call hash_rule,eco_repair,$(SETUP) eco/repair.tcl constraints/flow.sdc 
 $(eval $(call eco_stage_rule,1_patch,eco_patch,eco/patch.tcl))
 $(eval $(call eco_stage_rule,2_repair,eco_repair,eco/repair.tcl))
 $(eval $(call hash_rule,eco_route,$(SETUP) eco/route.tcl $(ECO_STAGES)/2_repair.odb))
-$(eval $(call hash_rule,eco_finish,$(SETUP) eco/finish.tcl flow/extract.tcl $(ECO_STAGES)/3_route.odb))
+$(eval $(call hash_rule,eco_repair_routed,$(SETUP) eco/repair_routed.tcl flow/extract.tcl constraints/flow.sdc $(ECO_STAGES)/3_route.odb))
+$(eval $(call hash_rule,eco_finish,$(SETUP) eco/finish.tcl flow/extract.tcl $(ECO_STAGES)/4_repair.odb))
 $(eval $(call eco_stage_rule,3_route,eco_route,eco/route.tcl))
+$(eval $(call eco_stage_rule,4_repair,eco_repair_routed,eco/repair_routed.tcl))
 $(eval $(call eco_stage_rule,9_final,eco_finish,eco/finish.tcl))
 eco-place: $(ECO_STAGES)/1_patch.odb
 eco-repair: $(ECO_STAGES)/2_repair.odb
@@ -518,8 +546,6 @@ eco-final: $(ECO_STAGES)/9_final.odb
 # ECO VIEWS AND CHECKS
 # The ECO database gets the GDS, the hand-off views and the own checks of 1.0,
 # each in a folder of its own under build/eco.
-ECO_FINAL = $(ECO_STAGES)/9_final
-ECO_HANDOFF = $(ECO)/handoff
 .PHONY: eco-gds eco-handoff eco-handoff-check eco-own-checks eco-views eco-lib-compare
 $(eval $(call gds_rule,$(ECO_STAGES)))
 eco-gds: $(ECO_FINAL).gds
@@ -535,6 +561,19 @@ eco-handoff-check:
 eco-views:
 	mkdir -p lib/switches
 	cp $(ECO_HANDOFF)/lib/ikaite_eq_*.lib lib/switches/
+
+# The except list of the ECO configuration's [frozen] table, written from the
+# ECO's own reports into signoff/ikaite_eq_switches.toml.
+.PHONY: eco-frozen-except
+eco-frozen-except:
+	python3 scripts/eco/frozen_except.py $(ECO)/patch.txt $(ECO_REPORTS)/removed.txt $(ECO_REPORTS)/resized.txt \
+	  $(ECO_REPORTS)/scan_chains.txt signoff/ikaite_eq_switches.toml
+
+# doc/images/eco.png is generated from the ECO database by this target.
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL).odb
+	$${PYTHON_EXE:-python3} scripts/eco/eco_picture.py $(ECO_FINAL).def $(FINAL).def $(ECO_REPORTS)/eco_cells.txt \
+	  $(ECO_REPORTS)/removed.txt doc/images/eco.png
 
 # Each Liberty view of the ECO against the committed one of 1.0: only arcs of
 # the configuration ports may move.

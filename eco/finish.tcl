@@ -3,7 +3,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 set stage_dir build/eco/stages
 set report_dir build/eco/reports
-load_stage 3_route
+load_stage 4_repair
 
 # FINAL VIEWS
 # The database and the DEF are written ahead of extraction, which drops the

@@ -199,25 +199,49 @@ foreach item $removed {
 close $stream
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells it connects to, in a few rounds
-# so that cells joined only to new cells follow. Every start cell is locked, and
-# the legalizer moves the new cells into the free sites nearest their targets.
+# Each new cell starts at the mean of the cells that drive its inputs and the
+# cells that its output drives, in a few rounds so that cells joined only to
+# new cells follow. A gate that drives a start register's moved pin starts at
+# that register, so that the long wires of a cone stay inside it and the last
+# one is short. Every start cell is locked, and the legalizer moves the new
+# cells into the free sites nearest their targets.
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 proc neighbours {inst} {
+  # The last gate of a cone stands at its register.
+  set endpoints {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[dict exists $::moved_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]} {
+        lappend endpoints [[$other getInst] getLocation]
+      }
+    }
+  }
+  if {[llength $endpoints]} {
+    return $endpoints
+  }
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    if {[llength [$net getITerms]] > 40} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour eq $inst} continue
-      if {[$neighbour getPlacementStatus] eq "NONE"} continue
-      lappend points [$neighbour getLocation]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+      if {[$iterm isOutputSignal]} {
+        set weight 1
+      } elseif {[$other isOutputSignal]} {
+        set weight 1
+      } else {
+        continue
+      }
+      for {set copy 0} {$copy < $weight} {incr copy} {
+        lappend points [$neighbour getLocation]
+      }
     }
   }
   return $points
@@ -250,13 +274,14 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement {400 100}
 
-# FANOUT
-# The fanout limit is eight. A net that the patch takes over eight loads has
-# its new loads, in groups of up to eight by place, driven from new buffers. On
-# a start net the buffers hang on the shallowest net of its buffer tree that has
-# room, so that no start driver gets a load more than it may drive.
+# FANOUT AND START NETS
+# The fanout limit is eight. A new net with more loads drives them through new
+# buffers, in groups of up to eight by place. A start net that the patch gives
+# loads far from its driver (over 50 um) or over the limit drives its new loads
+# through a buffer beside the driver, hung on the shallowest net of its buffer
+# tree that has room, so that the start wire and its driver's load barely change.
 set fanout_limit 8
-set buffer_master [$db findMaster sg13g2_buf_2]
+set buffer_master [$db findMaster sg13g2_buf_4]
 set buffer_index 0
 proc tree_depths {net} {
   set depths [dict create $net 0]
@@ -296,7 +321,16 @@ proc centroid {iterms} {
   }
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
-proc buffer_loads {net iterms} {
+# A buffer on a start net stands beside that net's driver, so that the start
+# path sees only a short stub and the new wire hangs on the new net.
+proc driver_location {net fallback} {
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} {
+    return $fallback
+  }
+  return [$driver getLocation]
+}
+proc buffer_loads {net iterms {place_at_driver 0}} {
   set sorted [lsort -command {apply {{a b} {
     lassign [[$a getInst] getLocation] ax ay
     lassign [[$b getInst] getLocation] bx by
@@ -317,6 +351,9 @@ proc buffer_loads {net iterms} {
       $iterm connect $output
     }
     lassign [centroid $group] x y
+    if {$place_at_driver} {
+      lassign [driver_location $net [list $x $y]] x y
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict set ::new_nets ${name}_net $output
@@ -339,10 +376,22 @@ foreach inst $new_insts {
     }
   }
 }
+proc far_loads {net iterms limit} {
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} {
+    return 0
+  }
+  foreach iterm $iterms {
+    if {[distance $driver [$iterm getInst]] > $limit} {
+      return 1
+    }
+  }
+  return 0
+}
 dict for {name net} $nets {
-  if {[load_count $net] <= $fanout_limit} continue
   set driver [driver_of $net]
   set is_new [expr {$driver ne "" && ![string match *dbBTerm* $driver] && [dict exists $new_inst_names [$driver getName]]}]
+  if {$is_new && [load_count $net] <= $fanout_limit} continue
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -352,6 +401,9 @@ dict for {name net} $nets {
       lappend loads $iterm
     }
   }
+  # A start net keeps its own loads and wires where the new loads are few and
+  # near its driver. Otherwise they hang behind a buffer beside the driver.
+  if {!$is_new && [load_count $net] <= $fanout_limit && ![far_loads $net $loads [um 50]]} continue
   if {$is_new} {
     set buffers [buffer_loads $net $loads]
     puts "ECO fanout of new net $name: [llength $loads] loads behind [llength $buffers] buffers"
@@ -388,14 +440,14 @@ dict for {name net} $nets {
     set top_net [odb::dbNet_create $block ${name_top}_net]
     [$top findITerm A] connect $attach
     [$top findITerm X] connect $top_net
-    $top setLocation $x $y
+    $top setLocation {*}[driver_location $attach [list $x $y]]
     $top setPlacementStatus PLACED
     dict set new_nets ${name_top}_net $top_net
     lappend new_insts $top
     incr buffer_index
     set attach $top_net
   }
-  set buffers [buffer_loads $attach $loads]
+  set buffers [buffer_loads $attach $loads [expr {$groups == 1}]]
   puts "ECO fanout of $name: [llength $loads] new loads behind [llength $buffers] buffers on [[lindex $best 2] getName] (depth [lindex $best 0])"
 }
 detailed_placement -max_displacement {400 100}
@@ -405,9 +457,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # CLOCK AND RESET
-# A new register joins the leaf clock net of the nearest register that has its
-# clock and reset in the new netlist, where that leaf has room below the fanout
-# limit, and the reset net of the nearest such register with room.
+# A new register joins the leaf clock net, among those of the registers that
+# share its clock and reset in the new netlist, whose driver is nearest and
+# which has room below the fanout limit, and the reset net chosen alike.
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -419,28 +471,34 @@ proc sink_count {net} {
 }
 foreach inst $new_registers {
   set name [string map {\\ {}} [$inst getName]]
-  set ranked {}
+  set clocks {}
+  set resets {}
   foreach reference [dict get $references $name] {
     set other [$block findInst [db_name $reference]]
     if {$other eq "NULL"} continue
-    lappend ranked [list [distance $inst $other] $other]
+    foreach pin {CLK RESET_B} {
+      set net [[$other findITerm $pin] getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || [string match *dbBTerm* $driver]} continue
+      lappend [expr {$pin eq "CLK" ? "clocks" : "resets"}] [list [distance $inst $driver] $net]
+    }
   }
   set clock ""
+  foreach item [lsort -integer -index 0 $clocks] {
+    if {[sink_count [lindex $item 1]] < $fanout_limit} {
+      set clock [lindex $item 1]
+      break
+    }
+  }
   set reset ""
-  foreach item [lsort -integer -index 0 $ranked] {
-    set other [lindex $item 1]
-    set clock_net [[$other findITerm CLK] getNet]
-    if {$clock eq "" && [sink_count $clock_net] < $fanout_limit} {
-      set clock $clock_net
+  foreach item [lsort -integer -index 0 $resets] {
+    if {[load_count [lindex $item 1]] < $fanout_limit} {
+      set reset [lindex $item 1]
+      break
     }
-    set reset_net [[$other findITerm RESET_B] getNet]
-    if {$reset eq "" && [load_count $reset_net] < $fanout_limit} {
-      set reset $reset_net
-    }
-    if {$clock ne "" && $reset ne ""} break
   }
   if {$clock eq "" || $reset eq ""} {
-    error "no clock leaf with room for $name"
+    error "no clock or reset net with room for $name"
   }
   [$inst findITerm CLK] connect $clock
   [$inst findITerm RESET_B] connect $reset
@@ -553,9 +611,9 @@ dict for {name pins} $after {
 close $stream
 save_stage 1_patch
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
-  puts [format "SLACK global route %s setup WNS %.3f TNS %.2f hold WNS %.3f TNS %.2f" $corner \
+  puts [format "SLACK patch %s setup WNS %.3f TNS %.2f hold WNS %.3f TNS %.2f" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }

@@ -43,8 +43,11 @@ proc signatures {} {
   return $result
 }
 
+# The global routes of a database read back from disk cover only the nets that
+# the patch routed, so timing here uses placement estimates for every net, as
+# the 1.0 repair stage did.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_slack "before repair"
 
 # CONFINEMENT
@@ -129,7 +132,7 @@ foreach inst [$block getInsts] {
 close $stream
 save_stage 2_repair
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_slack "after repair"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -through [get_pins -of_objects [get_cells {eco_cell_* eco_fanout_*}]] -format full_clock_expanded -digits 3

@@ -6,6 +6,420 @@ synth = "build/flow/orfs/results/ihp-sg13g2/ikaite_eq/eco/1_2_yosys.v"
 odb = "build/eco/stages/9_final.odb"
 gds = "build/eco/stages/9_final.gds"
 
+# FROZEN
+# The ECO's database against the routed 1.0 database.
+[frozen]
+start = "build/flow/stages/9_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+reason = "the ECO adds the registers of STATUS[17:10] and SWITCHES on clk_eq leaves and in the scan chains, changes the next state of decoder.payload[57:40], which takes the new read-back, and of the flop behind each new register in its chain, removes the gates of the old cones that no longer reach a pin, and sizes up in place the start cells listed last, on paths that the ECO's wires slowed"
+# EXCEPT BEGIN (written by scripts/eco/frozen_except.py from the ECO's patch, chains and removed cells)
+except = [
+  # registers that the patch adds: 32
+  "decoder.switches[0]$_DFFE_PN0P_",
+  "decoder.switches[10]$_DFFE_PN0P_",
+  "decoder.switches[11]$_DFFE_PN0P_",
+  "decoder.switches[12]$_DFFE_PN0P_",
+  "decoder.switches[13]$_DFFE_PN0P_",
+  "decoder.switches[14]$_DFFE_PN0P_",
+  "decoder.switches[15]$_DFFE_PN0P_",
+  "decoder.switches[1]$_DFFE_PN0P_",
+  "decoder.switches[2]$_DFFE_PN0P_",
+  "decoder.switches[3]$_DFFE_PN0P_",
+  "decoder.switches[4]$_DFFE_PN0P_",
+  "decoder.switches[5]$_DFFE_PN0P_",
+  "decoder.switches[6]$_DFFE_PN0P_",
+  "decoder.switches[7]$_DFFE_PN0P_",
+  "decoder.switches[8]$_DFFE_PN0P_",
+  "decoder.switches[9]$_DFFE_PN0P_",
+  "dwell.live_slot[0]$_DFFE_PN0P_",
+  "dwell.live_slot[1]$_DFFE_PN0P_",
+  "dwell.live_slot[2]$_DFFE_PN0P_",
+  "dwell.live_slot[3]$_DFFE_PN0P_",
+  "dwell.live_slot[4]$_DFFE_PN0P_",
+  "dwell.live_slot[5]$_DFFE_PN0P_",
+  "dwell.live_slot[6]$_DFFE_PN0P_",
+  "dwell.live_slot[7]$_DFFE_PN0P_",
+  "dwell.pending_slot[0]$_DFFE_PN0P_",
+  "dwell.pending_slot[1]$_DFFE_PN0P_",
+  "dwell.pending_slot[2]$_DFFE_PN0P_",
+  "dwell.pending_slot[3]$_DFFE_PN0P_",
+  "dwell.pending_slot[4]$_DFFE_PN0P_",
+  "dwell.pending_slot[5]$_DFFE_PN0P_",
+  "dwell.pending_slot[6]$_DFFE_PN0P_",
+  "dwell.pending_slot[7]$_DFFE_PN0P_",
+  # registers whose next state the patch changes: 18
+  "decoder.payload[40]*",
+  "decoder.payload[41]*",
+  "decoder.payload[42]*",
+  "decoder.payload[43]*",
+  "decoder.payload[44]*",
+  "decoder.payload[45]*",
+  "decoder.payload[46]*",
+  "decoder.payload[47]*",
+  "decoder.payload[48]*",
+  "decoder.payload[49]*",
+  "decoder.payload[50]*",
+  "decoder.payload[51]*",
+  "decoder.payload[52]*",
+  "decoder.payload[53]*",
+  "decoder.payload[54]*",
+  "decoder.payload[55]*",
+  "decoder.payload[56]*",
+  "decoder.payload[57]*",
+  # flops whose scan data now comes from a new register: 18
+  "bank0.read_word[0]*",
+  "bank0.read_word[4]*",
+  "engine.lanes[0].multiplier.qi_high[1]*",
+  "engine.lanes[0].multiplier.qi_low[2]*",
+  "engine.lanes[0].multiplier.qi_low[7]*",
+  "engine.lanes[0].multiplier.qi_low[9]*",
+  "engine.lanes[0].multiplier.qq_low[15]*",
+  "engine.lanes[0].sample_i[11]*",
+  "engine.lanes[0].sample_q[1]*",
+  "engine.lanes[0].scale_power[0]*",
+  "engine.lanes[0].scale_power[6]*",
+  "engine.lanes[0].scale_power[8]*",
+  "engine.phase[3]*",
+  "engine.step_shifts[7]*",
+  "tap_store.live[0].power[14]*",
+  "tap_store.live[0].tap_i[9]*",
+  "tap_store.live[1].power[13]*",
+  "tap_store.live[1].power[8]*",
+  # cells that the patch leaves without loads, and their antenna diodes: 303
+  "_168479_",
+  "_168482_",
+  "_168485_",
+  "_168491_",
+  "_168493_",
+  "_168495_",
+  "_168497_",
+  "_168504_",
+  "_168508_",
+  "_168510_",
+  "_168513_",
+  "_168514_",
+  "_168516_",
+  "_168520_",
+  "_168528_",
+  "_168532_",
+  "_168534_",
+  "_168536_",
+  "_168543_",
+  "_168545_",
+  "_168566_",
+  "_168567_",
+  "_168570_",
+  "_168572_",
+  "_168573_",
+  "_168607_",
+  "_168609_",
+  "_168613_",
+  "_168615_",
+  "_168616_",
+  "_168618_",
+  "_168627_",
+  "_168629_",
+  "_168639_",
+  "_168644_",
+  "_168645_",
+  "_168648_",
+  "_168657_",
+  "_168665_",
+  "_168666_",
+  "_168668_",
+  "_168669_",
+  "_168699_",
+  "_168706_",
+  "_168710_",
+  "_168712_",
+  "_168716_",
+  "_168717_",
+  "_168724_",
+  "_168726_",
+  "_168727_",
+  "_168736_",
+  "_168737_",
+  "_168739_",
+  "_168741_",
+  "_168742_",
+  "_168769_",
+  "_168773_",
+  "_168775_",
+  "_168778_",
+  "_168779_",
+  "_168782_",
+  "_168787_",
+  "_168789_",
+  "_168793_",
+  "_168794_",
+  "_168797_",
+  "_168800_",
+  "_168802_",
+  "_168807_",
+  "_168810_",
+  "_168815_",
+  "_168816_",
+  "_168818_",
+  "_168820_",
+  "_168821_",
+  "_168854_",
+  "_168860_",
+  "_168862_",
+  "_168863_",
+  "_168864_",
+  "_168865_",
+  "_168869_",
+  "_168874_",
+  "_168878_",
+  "_168880_",
+  "_168885_",
+  "_168887_",
+  "_168889_",
+  "_168891_",
+  "_168892_",
+  "_168896_",
+  "_168899_",
+  "_168903_",
+  "_168904_",
+  "_168906_",
+  "_168908_",
+  "_168909_",
+  "_168913_",
+  "_168916_",
+  "_168918_",
+  "_168920_",
+  "_168922_",
+  "_168923_",
+  "_168925_",
+  "_168966_",
+  "_168998_",
+  "_169002_",
+  "_169005_",
+  "_169006_",
+  "_169007_",
+  "_169009_",
+  "_169013_",
+  "_169015_",
+  "_169017_",
+  "_169019_",
+  "_169021_",
+  "_169023_",
+  "_169025_",
+  "_169026_",
+  "_169028_",
+  "_169029_",
+  "_169067_",
+  "_169070_",
+  "_169072_",
+  "_169073_",
+  "_169074_",
+  "_169077_",
+  "_169078_",
+  "_169081_",
+  "_169084_",
+  "_169088_",
+  "_169089_",
+  "_169091_",
+  "_169092_",
+  "_169113_",
+  "_169115_",
+  "_169117_",
+  "_169119_",
+  "_169120_",
+  "_169122_",
+  "_169127_",
+  "_169129_",
+  "_169132_",
+  "_169134_",
+  "_169137_",
+  "_169139_",
+  "_169144_",
+  "_169146_",
+  "_169150_",
+  "_169151_",
+  "_169153_",
+  "_169158_",
+  "_169159_",
+  "_169183_",
+  "_169185_",
+  "_169187_",
+  "_169189_",
+  "_169190_",
+  "_169192_",
+  "_169194_",
+  "_169199_",
+  "_169200_",
+  "_169206_",
+  "_169207_",
+  "_169215_",
+  "_169217_",
+  "_169219_",
+  "_169221_",
+  "_169223_",
+  "_169225_",
+  "_169226_",
+  "_169248_",
+  "_169250_",
+  "_169254_",
+  "_169256_",
+  "_169257_",
+  "_169259_",
+  "_169262_",
+  "_169267_",
+  "_169269_",
+  "_169271_",
+  "_169273_",
+  "_169275_",
+  "_169277_",
+  "_169281_",
+  "_169284_",
+  "_169285_",
+  "_169287_",
+  "_169289_",
+  "_169291_",
+  "_169292_",
+  "_169326_",
+  "_169329_",
+  "_169330_",
+  "_169333_",
+  "_169337_",
+  "_169339_",
+  "_169342_",
+  "_169344_",
+  "_169346_",
+  "_169348_",
+  "_169350_",
+  "_169383_",
+  "_169385_",
+  "_169388_",
+  "_169389_",
+  "_169395_",
+  "_169397_",
+  "_169399_",
+  "_169403_",
+  "_169404_",
+  "_169405_",
+  "_169407_",
+  "_169409_",
+  "_169410_",
+  "_169434_",
+  "_169436_",
+  "_169439_",
+  "_169441_",
+  "_169442_",
+  "_169444_",
+  "_169446_",
+  "_169447_",
+  "_169448_",
+  "_169449_",
+  "_169452_",
+  "_169453_",
+  "_169455_",
+  "_169456_",
+  "_169459_",
+  "_169463_",
+  "_169465_",
+  "_169469_",
+  "_169470_",
+  "_169472_",
+  "_169474_",
+  "_169475_",
+  "_169509_",
+  "_169512_",
+  "_169516_",
+  "_169518_",
+  "_169520_",
+  "_169522_",
+  "_169523_",
+  "_169525_",
+  "_169529_",
+  "_169531_",
+  "_169533_",
+  "_169535_",
+  "_169554_",
+  "_169556_",
+  "_169558_",
+  "_169560_",
+  "_169561_",
+  "_169563_",
+  "_169567_",
+  "_169569_",
+  "_169571_",
+  "_169573_",
+  "_169575_",
+  "_169577_",
+  "_169581_",
+  "_169582_",
+  "_169586_",
+  "_169588_",
+  "_169590_",
+  "_169591_",
+  "_169619_",
+  "_169622_",
+  "_169623_",
+  "_169627_",
+  "_169632_",
+  "_169634_",
+  "_169635_",
+  "_169637_",
+  "_169640_",
+  "_169641_",
+  "_169643_",
+  "_169645_",
+  "_169646_",
+  "_169648_",
+  "place15571",
+  "place15572",
+  "place15680",
+  "place15682",
+  "place15683",
+  "place15684",
+  "place15685",
+  "place15686",
+  "place15690",
+  "place15691",
+  "place15705",
+  "place15837",
+  "place15838",
+  "place19894",
+  "place19896",
+  "place19900",
+  "place19901",
+  "place19902",
+  "place19905",
+  "place19907",
+  "weak_buffer_func_2922850",
+  # start cells sized up in place on paths that the ECO's wires slowed: 0
+]
+# EXCEPT END
+
+# ECO GOALS
+# From the patch's synthesized size P: 422 cells of the changed cones in the
+# patched netlist, buffers aside (390 gates and 32 registers, build/eco/logs/
+# cones.log), and its 50 changed register inputs E. The ECO adds at most P
+# gates and registers and one buffer, hold cell or diode for each of them,
+# removes at most P cells, sizes up and moves at most one start cell for each
+# of E, and reroutes at most four nets for each cell of P.
+[[goal]]
+figure = "cells_added"
+max = 844
+
+[[goal]]
+figure = "cells_removed"
+max = 422
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1688
+
 # MODES
 [[mode]]
 name = "func"

@@ -422,15 +422,21 @@ def build_patch(old, new, start, functions, prefix):
             raise PatchError(f"no source for {net} in the start database")
         if REGISTER.match(master) or CLOCK_GATE.match(master) or master.startswith("RM_IHPSG13"):
             raise PatchError(f"{name}/{pin} is not in the start database")
+        inputs = [input_pin for input_pin in sorted(pins) if not new.is_output(master, input_pin)]
+        # A gate whose output equals one of its inputs is left out.
+        for input_pin in inputs:
+            if new_signatures.of(pins[input_pin][0]) == signature:
+                return resolve(pins[input_pin][0])
         index = len(cells)
         cell = f"{prefix}_cell_{index}"
         output = f"{prefix}_net_{index}"
         cells.append((cell, master, pin, output))
-        made[signature] = f"new:{output}"
-        for input_pin in sorted(pins):
-            if new.is_output(master, input_pin):
-                continue
+        # The signature is taken only once the inputs are resolved, so that a net
+        # of the same function deeper in the cone is built from its own gates
+        # and never from this one, which would close a loop.
+        for input_pin in inputs:
             connections.append((cell, input_pin, resolve(pins[input_pin][0])))
+        made[signature] = f"new:{output}"
         return made[signature]
 
     endpoint_lines = []
