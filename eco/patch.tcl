@@ -458,8 +458,8 @@ check_placement -verbose
 
 # CLOCK AND RESET
 # A new register joins the leaf clock net, among those of the registers that
-# share its clock and reset in the new netlist, whose driver is nearest and
-# which has room below the fanout limit, and the reset net chosen alike.
+# share its clock and reset in the new netlist, that has a pin nearest to it and
+# room below the fanout limit, and the reset net chosen alike.
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -468,6 +468,20 @@ proc sink_count {net} {
     }
   }
   return $count
+}
+# Distance from a cell to the nearest pin of a net, which the net's wire grows
+# by when the cell joins it.
+proc net_distance {inst net} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst} continue
+    set length [distance $inst $other]
+    if {$nearest eq "" || $length < $nearest} {
+      set nearest $length
+    }
+  }
+  return $nearest
 }
 foreach inst $new_registers {
   set name [string map {\\ {}} [$inst getName]]
@@ -480,7 +494,7 @@ foreach inst $new_registers {
       set net [[$other findITerm $pin] getNet]
       set driver [driver_of $net]
       if {$driver eq "" || [string match *dbBTerm* $driver]} continue
-      lappend [expr {$pin eq "CLK" ? "clocks" : "resets"}] [list [distance $inst $driver] $net]
+      lappend [expr {$pin eq "CLK" ? "clocks" : "resets"}] [list [net_distance $inst $net] $net]
     }
   }
   set clock ""

@@ -66,26 +66,27 @@ except = [
   "decoder.payload[55]*",
   "decoder.payload[56]*",
   "decoder.payload[57]*",
-  # flops whose scan data now comes from a new register: 18
+  # flops whose scan data now comes from a new register: 19
   "bank0.read_word[0]*",
   "bank0.read_word[4]*",
   "engine.lanes[0].multiplier.qi_high[1]*",
   "engine.lanes[0].multiplier.qi_low[2]*",
   "engine.lanes[0].multiplier.qi_low[7]*",
   "engine.lanes[0].multiplier.qi_low[9]*",
+  "engine.lanes[0].multiplier.qq_high[0]*",
   "engine.lanes[0].multiplier.qq_low[15]*",
-  "engine.lanes[0].sample_i[11]*",
-  "engine.lanes[0].sample_q[1]*",
+  "engine.lanes[0].multiplier.qq_low[5]*",
   "engine.lanes[0].scale_power[0]*",
   "engine.lanes[0].scale_power[6]*",
   "engine.lanes[0].scale_power[8]*",
   "engine.phase[3]*",
   "engine.step_shifts[7]*",
   "tap_store.live[0].power[14]*",
+  "tap_store.live[0].saved[6]*",
   "tap_store.live[0].tap_i[9]*",
   "tap_store.live[1].power[13]*",
   "tap_store.live[1].power[8]*",
-  # cells that the patch leaves without loads, and their antenna diodes: 303
+  # cells that the patch leaves without loads, and their antenna diodes: 286
   "_168479_",
   "_168482_",
   "_168485_",
@@ -119,7 +120,6 @@ except = [
   "_168618_",
   "_168627_",
   "_168629_",
-  "_168639_",
   "_168644_",
   "_168645_",
   "_168648_",
@@ -129,18 +129,6 @@ except = [
   "_168668_",
   "_168669_",
   "_168699_",
-  "_168706_",
-  "_168710_",
-  "_168712_",
-  "_168716_",
-  "_168717_",
-  "_168724_",
-  "_168726_",
-  "_168727_",
-  "_168736_",
-  "_168737_",
-  "_168739_",
-  "_168741_",
   "_168742_",
   "_168769_",
   "_168773_",
@@ -371,12 +359,8 @@ except = [
   "place15571",
   "place15572",
   "place15680",
-  "place15682",
   "place15683",
-  "place15684",
   "place15685",
-  "place15686",
-  "place15690",
   "place15691",
   "place15705",
   "place15837",
@@ -389,24 +373,25 @@ except = [
   "place19905",
   "place19907",
   "weak_buffer_func_2922850",
-  # start cells sized up in place on paths that the ECO's wires slowed: 0
+  # start cells sized up in place on paths that the ECO's wires slowed: 1
+  "place14189",
 ]
 # EXCEPT END
 
 # ECO GOALS
-# From the patch's synthesized size P: 422 cells of the changed cones in the
-# patched netlist, buffers aside (390 gates and 32 registers, build/eco/logs/
+# From the patch's synthesized size P: 1,162 cells of the changed cones in the
+# patched netlist, buffers aside (1,130 gates and 32 registers, build/eco/logs/
 # cones.log), and its 50 changed register inputs E. The ECO adds at most P
 # gates and registers and one buffer, hold cell or diode for each of them,
 # removes at most P cells, sizes up and moves at most one start cell for each
 # of E, and reroutes at most four nets for each cell of P.
 [[goal]]
 figure = "cells_added"
-max = 844
+max = 2324
 
 [[goal]]
 figure = "cells_removed"
-max = 422
+max = 1162
 
 [[goal]]
 figure = "cells_moved"
@@ -418,7 +403,7 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1688
+max = 4648
 
 # MODES
 [[mode]]

@@ -164,8 +164,8 @@ class Netlist:
 # values on same-named registers, macro outputs and ports in both netlists. The
 # pattern groups are biased towards ones and zeros, so that wide compares such
 # as a counter's saturation are hit too.
-WORDS = 512
-BIAS = (0.5, 0.5, 0.9, 0.1, 0.97, 0.03, 0.99, 0.01)
+WORDS = 640
+BIAS = (0.5, 0.5, 0.9, 0.1, 0.97, 0.03, 0.99, 0.01, "small", "small bytes")
 
 
 def liberty_functions(path):
@@ -186,13 +186,23 @@ def liberty_functions(path):
     return functions
 
 
+# The last two groups give every bus a small value: bits from 4 up read zero,
+# of the whole bus or of each byte, so that compares with addresses and opcodes
+# (a byte against a constant below 16) come true often.
 def leaf_values(label):
     seed = int.from_bytes(hashlib.sha1(label.encode()).digest()[:8], "little")
     generator = numpy.random.default_rng(seed)
     group = WORDS // len(BIAS)
+    found = re.search(r"\[(\d+)\][^\[]*$", label)
+    bit = int(found.group(1)) if found else 0
     parts = []
     for bias in BIAS:
-        bits = generator.random((group, 64)) < bias
+        if bias == "small":
+            bits = generator.random((group, 64)) < (0.5 if bit < 4 else 0.0)
+        elif bias == "small bytes":
+            bits = generator.random((group, 64)) < (0.5 if bit % 8 < 4 else 0.0)
+        else:
+            bits = generator.random((group, 64)) < bias
         parts.append(numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(group))
     return numpy.concatenate(parts)
 
@@ -371,8 +381,14 @@ def build_patch(old, new, start, functions, prefix):
         changed.append((key, net))
 
     # START NETS BY SIGNATURE
-    # Registers, macro outputs and ports first, then every other net of the old
-    # netlist that the start database still has. Constants are never reused.
+    # Registers, macro outputs and ports of the start database are taken as they
+    # are. In the cones of new registers, so is a gate net whose signature
+    # matches one of the start database, or that keeps its RTL name in both
+    # netlists. The cones of start registers whose next state changes are copied
+    # whole down to registers, because random patterns matched nets there that
+    # differ under rare conditions (an address and an opcode compare together),
+    # and six registers' next states came out wrong in a trial. Constants are
+    # never reused.
     reusable = {}
     for name, (master, pins) in old.cells.items():
         if REGISTER.match(master) or CLOCK_GATE.match(master):
@@ -395,49 +411,62 @@ def build_patch(old, new, start, functions, prefix):
     for net in old.driver:
         if net in start.nets:
             reusable.setdefault(old_signatures.of(net), net)
+    named = {}
+    for net in old.driver:
+        if re.fullmatch(r"_\d+_", net) or net not in new.driver or old_signatures.of(net) != new_signatures.of(net):
+            continue
+        if net in start.nets:
+            named[net] = net
+            continue
+        # The flow renames some nets; the gate that drives one keeps its name.
+        name, pin, bit = old.driver[net]
+        found = start.output_net(name, pin, bit)
+        if found and found in start.nets:
+            named[net] = found
     for constant in old_signatures.constants:
         reusable.pop(constant, None)
 
     cells, connections, cone = [], [], set()
     made = {}
 
-    def resolve(net):
+    def resolve(net, reuse):
+        # Nets of the new netlist are taken one by one, and no two are merged on
+        # their signatures.
+        if (net, reuse) in made:
+            return made[(net, reuse)]
         signature = new_signatures.of(net)
-        if signature in made:
-            return made[signature]
         driver = new.driver.get(net)
         if driver is not None:
             name, pin, bit = driver
             master, pins = new.cells[name]
             cone.add(name)
             if PASS_THROUGH.match(master):
-                return resolve(pins["A"][0])
+                made[(net, reuse)] = resolve(pins["A"][0], reuse)
+                return made[(net, reuse)]
             if name in added_registers:
-                made[signature] = f"new:{name}/Q"
-                return made[signature]
-        if signature in reusable and net not in new_signatures.depends:
-            made[signature] = f"db:{reusable[signature]}"
-            return made[signature]
+                made[(net, reuse)] = f"new:{name}/Q"
+                return made[(net, reuse)]
+        leaf = driver is None or REGISTER.match(new.cells[driver[0]][0]) or CLOCK_GATE.match(new.cells[driver[0]][0]) \
+            or new.cells[driver[0]][0].startswith("RM_IHPSG13")
+        if reuse and net in named and net not in new_signatures.depends:
+            made[(net, reuse)] = f"db:{named[net]}"
+            return made[(net, reuse)]
+        if (reuse or leaf) and signature in reusable and net not in new_signatures.depends:
+            made[(net, reuse)] = f"db:{reusable[signature]}"
+            return made[(net, reuse)]
         if driver is None:
             raise PatchError(f"no source for {net} in the start database")
         if REGISTER.match(master) or CLOCK_GATE.match(master) or master.startswith("RM_IHPSG13"):
             raise PatchError(f"{name}/{pin} is not in the start database")
-        inputs = [input_pin for input_pin in sorted(pins) if not new.is_output(master, input_pin)]
-        # A gate whose output equals one of its inputs is left out.
-        for input_pin in inputs:
-            if new_signatures.of(pins[input_pin][0]) == signature:
-                return resolve(pins[input_pin][0])
         index = len(cells)
         cell = f"{prefix}_cell_{index}"
         output = f"{prefix}_net_{index}"
         cells.append((cell, master, pin, output))
-        # The signature is taken only once the inputs are resolved, so that a net
-        # of the same function deeper in the cone is built from its own gates
-        # and never from this one, which would close a loop.
-        for input_pin in inputs:
-            connections.append((cell, input_pin, resolve(pins[input_pin][0])))
-        made[signature] = f"new:{output}"
-        return made[signature]
+        made[(net, reuse)] = f"new:{output}"
+        for input_pin in sorted(pins):
+            if not new.is_output(master, input_pin):
+                connections.append((cell, input_pin, resolve(pins[input_pin][0], reuse)))
+        return made[(net, reuse)]
 
     endpoint_lines = []
     for (name, pin, bit), net in changed:
@@ -445,7 +474,7 @@ def build_patch(old, new, start, functions, prefix):
             raise PatchError(f"output port {pin} changes, which this patch does not handle")
         if new.cells[name][0].startswith("RM_IHPSG13"):
             raise PatchError(f"macro input {name}/{pin}[{bit}] changes, which this patch does not handle")
-        endpoint_lines.append((name, pin, resolve(net)))
+        endpoint_lines.append((name, pin, resolve(net, name in added_registers)))
 
     # New registers take their clock and reset from registers on the same nets.
     register_lines = []
