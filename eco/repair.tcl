@@ -62,12 +62,19 @@ foreach net [$block getNets] {
 }
 set before [signatures]
 set present [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set present [$inst getName] 1
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 proc is_new {inst} {
   return [expr {[dict exists $::eco_cells [$inst getName]] || ![dict exists $::present [$inst getName]]}]
 }
+
+# ELECTRICAL LIMITS
+# Slew, load and the fanout of eight on the touched nets, with the margins of
+# the 1.0 repair. A start cell that drives a touched net may be sized here.
+repair_design -slew_margin 20 -cap_margin 20
 
 # HOLD
 # The new registers' scan outputs reach the next flop of their chain directly.
@@ -91,9 +98,17 @@ foreach net [$block getNets] {
 
 # LEGALIZATION
 # Start cells are locked, so only new and resized cells move.
+set stream [open $report_dir/resized.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_new $inst] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts $stream "$name [dict get $masters $name] [[$inst getMaster] getName]"
+  }
+}
+close $stream
 set locked {}
 foreach inst [$block getInsts] {
-  if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![is_new $inst] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

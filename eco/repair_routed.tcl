@@ -55,9 +55,10 @@ read_extraction $stage_dir/3_route.odb routed
 report_slack routed
 
 # REPAIR
-# Setup is repaired by sizing the new cells alone, and hold by buffers on the
-# nets that the ECO touched. Start cells are dont_touch for the sizing, and
-# start nets that the ECO left alone for both.
+# Electrical limits are repaired on the nets that the ECO touched, setup by
+# sizing the new cells, and hold by buffers on the touched nets. Start nets that
+# the ECO left alone are dont_touch throughout, and start cells for the setup
+# sizing.
 remove_fillers
 set before [signatures]
 set present [dict create]
@@ -72,6 +73,15 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+repair_design -slew_margin 10 -cap_margin 10
 foreach inst [$block getInsts] {
   if {![dict exists $eco_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -99,7 +109,7 @@ if {[sta::worst_slack -max] < 0} {
   }
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap -sequence "sizeup"
 }
-set stream [open $report_dir/resized.txt w]
+set stream [open $report_dir/resized.txt a]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $eco_cells $name] && [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
