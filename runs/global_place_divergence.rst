@@ -6,8 +6,8 @@ placer of flow/global_place.tcl (``global_placement -density 0.55 -timing_driven
 runs to about iteration 410, reports a divergence, and falls back to its snapshot of
 iteration 380, at an overflow of 0.175 instead of the 0.1 it aims for. Run
 gpl_divergence reads why and what it costs. We read the 5_1_global log of the 1.0
-build in /var/cache/ikaite-eq/build_s8, whose copies in build_rh and build_ri are
-identical, and the later logs of the same build. Two global placements ran on a
+build of run release, which equals that of run record, and the later logs of the
+same build. Two global placements ran on a
 copy of its 4_pdn database.
 
 What the log shows
@@ -58,7 +58,7 @@ the iteration of the second timing-driven step itself.
 Experiments
 -----------
 
-Both ran in /var/cache/ikaite-eq/gpl_probe on a copy of the release 4_pdn database
+Both ran in a scratch folder on a copy of the release 4_pdn database
 (same sha256). They used copies of flow/setup.tcl and flow/global_place.tcl with the
 outputs moved there, four threads, and ``setarch -R`` with the stage environment of
 the Makefile. Each took under three minutes.

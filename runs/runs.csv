@@ -31,3 +31,8 @@ rebuild,2026-12-25,27b2e85,clean clone of f5189bf brought to 27b2e85 before its 
 release,2026-12-25,73b8408,clean checkout: make signoff SIGNOFF_ARGS=--release (SIGNOFF PASS 32; own checks 7 of 7; handoff-check 5 of 5; database equal to views_release),0.061,0.00,0.045,0,0,1021776
 record,2026-12-25,73b8408,second clean checkout: make signoff SIGNOFF_ARGS=--record (SIGNOFF PASS 31 with 862 DRC rules; own checks 7 of 7; database equal to release),0.061,0.00,0.045,0,0,1021776
 strict_antenna,2026-12-25,27b2e85,stricter copy of the kit's antenna deck on the GDS of views_release (1 net at ratio 201.6 of 200),,,,,1,
+gpl_divergence,2026-12-25,9d42b4b,global placement probe on the release 4_pdn (virtual timing-driven resizing converged at overflow 0.0994; release settings diverge),,,,not routed,not routed,
+eco_a,2026-12-25,4a67d16,ECO on the 1.0 database: 212 gates and 32 registers by signature reuse; routed and extracted (setup fails),-1.555,-6.41,0.048,0,0,
+eco_b,2026-12-25,36ca621,ECO on the 1.0 database: 206 gates and 32 registers; full ECO sign-off (equiv 33 registers and gatesim fail; clocks 275 ps slew),0.099,0.00,0.032,0,0,1025582
+eco_c,2026-12-26,02add88,ECO on the 1.0 database: 702 gates and 32 registers (equiv passes at the patch stage); routed repair stops on DRT-0352,-6.209,-864.35,0.018,0,not finished,
+rk,2026-12-26,02add88,clean clone (36ca621 brought to 02add88 before its ECO): 1.0 part of make signoff --release SIGNOFF PASS 32; ECO stopped as eco_c,0.061,0.00,0.045,0,0,1021776

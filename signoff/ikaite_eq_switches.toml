@@ -66,27 +66,33 @@ except = [
   "decoder.payload[55]*",
   "decoder.payload[56]*",
   "decoder.payload[57]*",
-  # flops whose scan data now comes from a new register: 19
-  "bank0.read_word[0]*",
-  "bank0.read_word[4]*",
+  # flops whose scan data now comes from a new register: 25
+  "engine.lanes[0].multiplier.ii_high[2]*",
+  "engine.lanes[0].multiplier.ii_low[4]*",
+  "engine.lanes[0].multiplier.iq_low[5]*",
   "engine.lanes[0].multiplier.qi_high[1]*",
-  "engine.lanes[0].multiplier.qi_low[2]*",
   "engine.lanes[0].multiplier.qi_low[7]*",
-  "engine.lanes[0].multiplier.qi_low[9]*",
   "engine.lanes[0].multiplier.qq_high[0]*",
-  "engine.lanes[0].multiplier.qq_low[15]*",
-  "engine.lanes[0].multiplier.qq_low[5]*",
-  "engine.lanes[0].scale_power[0]*",
-  "engine.lanes[0].scale_power[6]*",
-  "engine.lanes[0].scale_power[8]*",
-  "engine.phase[3]*",
+  "engine.lanes[0].sample_i[11]*",
+  "engine.lanes[0].sample_q[10]*",
+  "engine.lanes[0].sample_q[1]*",
+  "engine.lanes[2].multiplier.sum_i[23]*",
+  "engine.lanes[2].multiplier.sum_i[27]*",
+  "engine.lanes[2].multiplier.sum_q[1]*",
+  "engine.step_shifts[30]*",
   "engine.step_shifts[7]*",
-  "tap_store.live[0].power[14]*",
-  "tap_store.live[0].saved[6]*",
+  "tap_store.live[0].saved[4]*",
   "tap_store.live[0].tap_i[9]*",
   "tap_store.live[1].power[13]*",
-  "tap_store.live[1].power[8]*",
-  # cells that the patch leaves without loads, and their antenna diodes: 286
+  "window.window_i[29]*",
+  "window.window_i[37]*",
+  "window.window_i[84]*",
+  "window.window_i[90]*",
+  "window.window_q[101]*",
+  "window.window_q[114]*",
+  "window.window_q[117]*",
+  "window.window_q[121]*",
+  # cells that the patch leaves without loads, and their antenna diodes: 383
   "_168479_",
   "_168482_",
   "_168485_",
@@ -94,6 +100,7 @@ except = [
   "_168493_",
   "_168495_",
   "_168497_",
+  "_168499_",
   "_168504_",
   "_168508_",
   "_168510_",
@@ -101,6 +108,7 @@ except = [
   "_168514_",
   "_168516_",
   "_168520_",
+  "_168526_",
   "_168528_",
   "_168532_",
   "_168534_",
@@ -118,17 +126,47 @@ except = [
   "_168615_",
   "_168616_",
   "_168618_",
+  "_168622_",
+  "_168624_",
   "_168627_",
   "_168629_",
+  "_168633_",
+  "_168635_",
+  "_168637_",
+  "_168639_",
   "_168644_",
   "_168645_",
   "_168648_",
+  "_168652_",
   "_168657_",
+  "_168659_",
   "_168665_",
   "_168666_",
   "_168668_",
   "_168669_",
+  "_168690_",
+  "_168692_",
+  "_168694_",
+  "_168696_",
+  "_168697_",
   "_168699_",
+  "_168701_",
+  "_168703_",
+  "_168706_",
+  "_168710_",
+  "_168712_",
+  "_168716_",
+  "_168717_",
+  "_168722_",
+  "_168724_",
+  "_168726_",
+  "_168727_",
+  "_168732_",
+  "_168734_",
+  "_168736_",
+  "_168737_",
+  "_168739_",
+  "_168741_",
   "_168742_",
   "_168769_",
   "_168773_",
@@ -150,6 +188,11 @@ except = [
   "_168818_",
   "_168820_",
   "_168821_",
+  "_168845_",
+  "_168847_",
+  "_168849_",
+  "_168851_",
+  "_168852_",
   "_168854_",
   "_168860_",
   "_168862_",
@@ -179,7 +222,20 @@ except = [
   "_168922_",
   "_168923_",
   "_168925_",
+  "_168945_",
+  "_168953_",
+  "_168955_",
+  "_168956_",
+  "_168958_",
+  "_168961_",
+  "_168962_",
+  "_168964_",
   "_168966_",
+  "_168989_",
+  "_168991_",
+  "_168993_",
+  "_168995_",
+  "_168996_",
   "_168998_",
   "_169002_",
   "_169005_",
@@ -196,6 +252,11 @@ except = [
   "_169026_",
   "_169028_",
   "_169029_",
+  "_169052_",
+  "_169055_",
+  "_169057_",
+  "_169062_",
+  "_169063_",
   "_169067_",
   "_169070_",
   "_169072_",
@@ -205,6 +266,7 @@ except = [
   "_169078_",
   "_169081_",
   "_169084_",
+  "_169085_",
   "_169088_",
   "_169089_",
   "_169091_",
@@ -239,6 +301,7 @@ except = [
   "_169200_",
   "_169206_",
   "_169207_",
+  "_169212_",
   "_169215_",
   "_169217_",
   "_169219_",
@@ -266,10 +329,16 @@ except = [
   "_169289_",
   "_169291_",
   "_169292_",
+  "_169313_",
+  "_169316_",
+  "_169318_",
+  "_169322_",
+  "_169323_",
   "_169326_",
   "_169329_",
   "_169330_",
   "_169333_",
+  "_169336_",
   "_169337_",
   "_169339_",
   "_169342_",
@@ -277,6 +346,11 @@ except = [
   "_169346_",
   "_169348_",
   "_169350_",
+  "_169374_",
+  "_169376_",
+  "_169378_",
+  "_169380_",
+  "_169381_",
   "_169383_",
   "_169385_",
   "_169388_",
@@ -312,6 +386,11 @@ except = [
   "_169472_",
   "_169474_",
   "_169475_",
+  "_169495_",
+  "_169499_",
+  "_169501_",
+  "_169505_",
+  "_169506_",
   "_169509_",
   "_169512_",
   "_169516_",
@@ -342,6 +421,11 @@ except = [
   "_169588_",
   "_169590_",
   "_169591_",
+  "_169610_",
+  "_169612_",
+  "_169614_",
+  "_169616_",
+  "_169617_",
   "_169619_",
   "_169622_",
   "_169623_",
@@ -356,25 +440,46 @@ except = [
   "_169645_",
   "_169646_",
   "_169648_",
+  "place15396",
   "place15571",
   "place15572",
   "place15680",
+  "place15681",
+  "place15682",
   "place15683",
+  "place15684",
   "place15685",
+  "place15686",
+  "place15687",
+  "place15690",
   "place15691",
   "place15705",
   "place15837",
   "place15838",
   "place19894",
+  "place19895",
   "place19896",
+  "place19897",
+  "place19898",
+  "place19899",
   "place19900",
   "place19901",
   "place19902",
+  "place19903",
+  "place19904",
   "place19905",
+  "place19906",
   "place19907",
+  "place19908",
+  "place19909",
+  "place20113",
+  "place20114",
+  "place20136",
   "weak_buffer_func_2922850",
-  # start cells sized up in place on paths that the ECO's wires slowed: 1
-  "place14189",
+  # start cells sized up in place on paths that the ECO's wires slowed: 3
+  "_108095_",
+  "_113611_",
+  "dwell.strobe_port$_DFF_P_",
 ]
 # EXCEPT END
 

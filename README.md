@@ -32,6 +32,25 @@ Run `record`, a second clean checkout of the same commit with `SIGNOFF_ARGS=--re
 - The LEF abstract now carries each signal pin's antenna values (commit 9fe6fed), and the project's clock report
   times each corner on its own SPEF and judges the functional clocks (commit 73b8408); runs/release.rst gives both.
 
+**Release 1.1 is not signed off.** It adds `STATUS[17:10]` and `SWITCHES` (0x0D) for chip bring-up, as an ECO on
+the routed 1.0 database (interface specification, section Switch read-back; runs/eco_switches.rst). What stands:
+
+- The change is a set of patches in eco/ (RTL, model, bench, cases) that `make eco-source` applies to a copy
+  under build/eco/src; rtl/, tb/, model/, constraints/, flow/ and signoff/ikaite_eq.toml are those of 1.0, and
+  `make` still builds the 1.0 database first. `make ci` also runs the function checks of the ECO's configuration,
+  signoff/ikaite_eq_switches.toml, on the copy: bench 17 of 17, coverage 99.66% of lines and 97.82% of branches,
+  mutants 30 of 30 and 20 of 20 (run eco_b). SWITCHES' saturation needs 65,537 switches and has a bench of its own,
+  `make eco-switch-count`, which the configuration also plants a wrapping counter into.
+- The ECO stages (eco/*.tcl, scripts/eco/cones.py) take the changed cones of the patched netlist into the 1.0
+  database, sweep what they leave dead, place the new cells with every 1.0 cell locked, join the 32 new
+  registers to clock leaves, resets and the scan chains, and route, extract and repair. The patch of commit
+  02add88 (702 gates and 32 registers added, 383 cells swept) passes the sign-off equivalence check on the
+  patched database, but detailed routing leaves long detours in the crowded middle of the core: setup -6.209 ns
+  at the slow corner, and the routed repair stops on congested guides (DRT-0352, run eco_c). An earlier, smaller
+  patch (run eco_b) routed to +0.099 ns but was functionally wrong. signoff/pending lists the configuration.
+- Run rk, a clean clone that ran `make signoff SIGNOFF_ARGS=--release`, signed off 1.0 again (SIGNOFF PASS, own
+  checks 7 of 7, handoff-check 5 of 5); its ECO stopped where eco_c did.
+
 **RTL freeze** is declared at commit f5668cb. Two RTL changes followed, each for a review row (doc/design_review.rst):
 every reset now asserts and releases on an edge of its own clock (DR-16, minimum reset length 50 ns), and the
 step shift floors the power estimate's leading one at `INIT_POWER[19:16]` (DR-17).
@@ -68,7 +87,14 @@ those of both.
 
 Open:
 
-- signoff/pending is empty: nothing that sign-off judges is open.
+- Release 1.1: the ECO database does not route to timing, so the ECO configuration is not signed off
+  (signoff/pending, runs/eco_switches.rst). Its Liberty views moved outside the `cfg_*` arcs in run eco_b (port
+  budgets follow the clock tree's mean arrival, which new registers move), which `make eco-lib-compare` fails on.
+- Global placement of every 1.0 build diverges after its second timing-driven step (GPL-0323 near iteration 410)
+  and reverts to iteration 380 at an overflow of 0.175 (runs/global_place_divergence.rst). The proposed fix changes
+  the 1.0 database, so it waits for the next full implementation.
+- Byte-for-byte repeatability of 1.0 holds without oversubscription only: run rk, built beside other flows on 15
+  cores, routed a few wires differently from 8_2_eco on (same netlist) and still signed off.
 - Under a stricter reading of the kit's antenna deck (run `strict_antenna`), one net, `bank0.save_high[10]` into a
   scan-data pin, reads a cumulative ratio of 201.6 against 200; sign-off and the flow pass it. Not repaired.
 - In shift mode the clk_eq tree's latest sink is at 2.702 ns at the slow corner. The clock report judges skew and
@@ -129,14 +155,18 @@ pytest for the model's tests.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), model tests, flow through global placement with its checks, early sign-off run, floorplan and SRAM fan-in checks on their bad cases |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), model tests, flow through global placement with its checks, early sign-off run, floorplan and SRAM fan-in checks on their bad cases, and the ECO configuration's function checks and model tests on the patched copy |
 | `make place` | ORFS synthesis, then floorplan, scan flop replacement, power grid, SRAM register bands, global and detailed placement |
 | `make timing-place` | slow-corner timing of the placed design in both modes, reports in build/flow/reports |
 | `make check-floorplan`, `make check-sram-fanin` | hold the placed design to the floorplan and scan targets, and every clear in the SRAM inputs' fan-in to its own clock |
 | `make gds` | the back end after placement, to build/flow/stages/9_final.gds |
 | `make eco` | the routed ECO rounds, func then shift, on parasitics extracted as at sign-off, then the electrical ECO stage (slew and load by sizing) |
-| `make signoff` | the flow to GDS, `make handoff`, the full `signoff` run, `make own-checks` and `make handoff-check` |
+| `make signoff` | the flow to GDS, `make handoff`, the full `signoff` run, `make own-checks` and `make handoff-check`, then the same for the ECO (`make signoff-eco`) |
 | `make own-checks` | scan shift, reset check, clock and hold reports, floorplan and SRAM fan-in checks on the final views |
+| `make eco-source`, `make eco-synth`, `make eco-patch` | the patched copy of the sources, its synthesis, and the patch for the 1.0 database |
+| `make eco-final`, `make eco-gds`, `make eco-handoff` | the ECO stages from the 1.0 database to build/eco/stages/9_final, its GDS and its views |
+| `make signoff-eco`, `make eco-own-checks`, `make eco-handoff-check`, `make eco-lib-compare` | sign-off of the ECO configuration, the own checks and view checks on the ECO database, and its Liberty views against 1.0's |
+| `make eco-switch-count`, `make eco-switch-count-bad` | SWITCHES through 65,537 switches on the patched RTL, and the same with a counter that wraps |
 | `make handoff` | the hand-off views of the final database in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, hold-buffer report) |
 | `make handoff-views` | copies the built LEF and Liberty into lef/ and lib/, where the sign-off run compares them with the rebuilt ones |
 | `make handoff-check`, `make handoff-check-bad` | times the block through each Liberty view against its flat timing, and tries the LEF under a chip grid, routes and antenna repair; the bad cases are a view written with three corners loaded and four broken LEFs |
@@ -160,9 +190,10 @@ Each flow stage saves its database under build/flow/stages and reruns only when 
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | cases written by the generator, and the bad cases of the own checks |
 | tests/faults/ | patches that the sign-off run plants as faults |
-| lef/, lib/ | the committed hand-off views, generated by `make handoff` and copied by `make handoff-views` |
+| lef/, lib/ | the committed hand-off views, generated by `make handoff` and copied by `make handoff-views`; lib/switches holds the ECO's Liberty views of run eco_b (`make eco-views`) |
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | ORFS settings and the Tcl stages |
 | scripts/ | floorplan and SRAM fan-in checks, SRAM path report, layout pictures, clock and hold reports, reset check, scan shift simulation, hand-off views and their check |
-| signoff/ | sign-off configuration; `ikaite_eq.limits.toml` is the specification's locked limits |
+| eco/ | the ECO of release 1.1: patches to the sources and the ECO stages |
+| signoff/ | sign-off configurations of 1.0 and of the ECO; `ikaite_eq.limits.toml` is the specification's locked limits |
 | runs/ | table of runs, a record of each run that decided something, and signoff.csv, written by `signoff run --record` |
