@@ -47,6 +47,10 @@ foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
 }
 set before [signatures]
+# The routed database's wires already count as used, so the reserve that the
+# 1.0 global route kept for detailed routing is left out here. With it, new nets
+# in the crowded middle of the core went round it by up to 2.4 mm.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
 global_route -start_incremental
 
 # PATCH

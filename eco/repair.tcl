@@ -43,10 +43,15 @@ proc signatures {} {
   return $result
 }
 
+# The routed database's wires already count as used, so the reserve that the
+# 1.0 global route kept for detailed routing is left out here. With it, new nets
+# in the crowded middle of the core went round it by up to 2.4 mm.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
+global_route -start_incremental
+
 # The global routes of a database read back from disk cover only the nets that
 # the patch routed, so timing here uses placement estimates for every net, as
 # the 1.0 repair stage did.
-global_route -start_incremental
 estimate_parasitics -placement
 report_slack "before repair"
 
