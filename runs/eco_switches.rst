@@ -43,7 +43,8 @@ Runs
 
 Every run below used ``signoff`` version 1.6d and 8 threads per OpenROAD session, on 2026-12-25 and 26, on the
 1.0 database of run release (build/flow/stages, copied from that run's clone; it equals a fresh build byte for
-byte). The patch grew over three attempts, and none gave a finished ECO database that passes sign-off.
+byte). The patch grew over three attempts, and the routing of its nets took a fourth. None of them has yet
+given an ECO database that passes sign-off; the last (eco_d) misses setup by 25 ps on one path.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,14 @@ byte). The patch grew over three attempts, and none gave a finished ECO database
        +0.068 ns slow, hold +0.006 ns fast. After detailed routing: setup -6.209 ns slow, -0.312 ns typ. The
        routed repair sized 105 cells and buffered 53 nets, and its incremental global route then gave guides
        that detailed routing refuses (DRT-0352). Not finished.
+   * - eco_d
+     - 6d4d88a
+     - as eco_c, with the ECO's incremental global routes free of the 1.0 layer reserve
+     - finished database. Sign-off of the ECO configuration (without ``--release``): every check that had
+       finished when this record was written passed but slack, which misses func setup at the slow corner by
+       0.025 ns on one endpoint, ``decoder.switches[1]`` to ``decoder.switches[2]`` (equiv, rtl, gatesim 24 of 24,
+       frozen, clocks, electrical, routing, antenna, lvs 12 of 12, power and ir passed; drc, faults, goals and
+       record were still running)
    * - rk
      - clone of 36ca621, fast-forwarded to 3ec9e4b and 02add88 before its ECO began
      - as eco_c
@@ -94,6 +103,17 @@ What failed and why
   database read -6.209 ns: the router took connections of the copied cone through the crowded middle of the core
   with long detours (``eco_cell_109`` to ``eco_cell_108``, 208 um apart, 0.631 pF; ``eco_cell_110``, 250 um,
   0.230 pF). Neither placement estimates nor the incremental global route (no overflow) showed it.
+* **Layer reserve.** The incremental global route counts the routed database's wires as used, and the 1.0
+  platform's layer adjustments held back capacity on top of that. In eco_c the guides of the new nets were 32%
+  longer than the span of their pins, up to 2.4 mm longer on one net (``eco_fanout_52_net``), with no overflow
+  reported. With the adjustment at zero on the ECO's layers (commit 6d4d88a, judged on the patch stage's guides
+  before any detailed routing) the guides are 8% over the pins' span, at most 77 um, and the routed slow setup
+  before repair went from -6.209 to -0.545 ns (eco_d).
+* **The last path.** In eco_d the routed repair brought setup to -0.025 ns. The path is the new ``SWITCHES``
+  counter itself, 20 gates from ``decoder.switches[1]`` through the saturation compare and the increment to
+  ``decoder.switches[2]``, launched from a clock leaf at 2.426 ns and captured on one at 2.110 ns. The leaf of each
+  new register is chosen by distance alone, so the counter's bits sit on leaves 0.32 ns apart. Choosing the
+  counter's leaves by their latency as well is the next step.
 * **Start paths.** Paths of 1.0 with thin margins move with the ECO: a start net that loses a load to the sweep is
   routed again (``place20552`` went from 0.196 to 0.266 pF in eco_a), and new wires and clock sinks sit beside old
   ones (``engine.lanes[2].multiplier.sum_q[30]`` went from +0.061 to -0.004 ns). repair_routed.tcl may size such
@@ -111,12 +131,48 @@ What failed and why
 Where the ECO stands
 --------------------
 
-The patch is functionally right in eco_c (sign-off equiv on the patch stage's database, 22 s), and the
-function checks of the ECO configuration pass on the patched sources: bench 17 of 17, coverage 99.66% of lines
-and 97.82% of branches, mutants 30 of 30 and 20 of 20 (run eco_b). The physical ECO does not close yet. The next
-attempt should give the copied cone room away from the crowded middle (a fence beside ``decoder.payload``, which
-the cone feeds), judge it after detailed routing and extraction rather than at global route, and rebuild the
-Liberty port budgets against a fixed reference register. Until then signoff/pending lists the configuration.
+The patch is functionally right (sign-off equiv and rtl, gatesim 24 of 24 on the synthesized and final netlists
+in eco_d), and the function checks of the ECO configuration pass on the patched sources: bench 17 of 17,
+coverage 99.66% of lines and 97.82% of branches, mutants 30 of 30 and 20 of 20. eco_d's database against 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run release)
+     - eco_d
+   * - Setup func, slow / typ / fast (ns)
+     - +0.061 / +1.779 / +2.020
+     - -0.025 / +1.784 / +2.007
+   * - Hold func, slow / typ / fast (ns)
+     - +0.174 / +0.103 / +0.051
+     - +0.171 / +0.107 / +0.042
+   * - Setup shift, slow / typ / fast (ns)
+     - +24.354 / +27.397 / +29.078
+     - +24.159 / +27.285 / +29.017
+   * - Hold shift, slow / typ / fast (ns)
+     - +0.140 / +0.087 / +0.045
+     - +0.146 / +0.091 / +0.042
+   * - Power at typ, workload run
+     - 90.81 mW
+     - 91.42 mW
+   * - Hold buffers (macro pin, scan chain, other)
+     - 742, 1.19% (599, 125, 18)
+     - 752, 1.19% of 1,033,306 um2 (599, 135, 18)
+   * - Cells removed, start cells sized up in place
+     - 
+     - 383, 2 (``place16023``, ``place14189``)
+   * - Scan chains 1 to 4 (flops)
+     - 835, 836, 836, 835
+     - 840, 855, 843, 836
+
+The func setup figures are those of the 9_final summary (flow constraints); sign-off read -0.0246 ns at the slow
+corner. Hold and shift figures are sign-off's. build/eco/reports/eco_cells.txt lists the 1,168 cells that the patch and
+repair stages added (702 gates, 32 registers, 416 fanout buffers, hold and repair buffers; the antenna diodes
+aside), and removed.txt the 383 that it took out. Its LEF equals the committed one. Its Liberty views move outside the ``cfg_*`` arcs as in eco_b, and
+``make eco-lib-compare`` fails. The next attempt should choose the counter's clock leaves by latency as well and
+rebuild the Liberty port budgets against a fixed reference register. Until then signoff/pending lists the
+configuration.
 
 Repeatability
 -------------
@@ -132,8 +188,8 @@ Not run
 -------
 
 No ECO database has passed the ECO configuration, so there is no release 1.1 and no ``--record`` of that
-configuration. The layout picture with the ECO's cells (``make picture-eco``) was not made from a finished
-database, and doc/images holds none. Power and hold buffers come from eco_b only: 91.31 mW at typ on the workload run (1.0:
+configuration, and no clean checkout has run the ECO to its end. The layout picture with the ECO's cells
+(``make picture-eco``) was not made, and doc/images holds none. For eco_b: 91.31 mW at typ on the workload run (1.0:
 90.81 mW), and 757 hold buffers, 1.21% of 1,025,582 um2 (macro pin 599, scan chain 138, other 20; 1.0: 742). The
 worst path through the new logic was read on eco_c only (above), and the slack per mode and corner after the ECO
 on eco_b only (func setup +0.099 / +1.782 / +2.518 ns, hold +0.176 / +0.106 / +0.032 ns at slow / typ / fast; shift

@@ -476,10 +476,9 @@ except = [
   "place20114",
   "place20136",
   "weak_buffer_func_2922850",
-  # start cells sized up in place on paths that the ECO's wires slowed: 3
-  "_108095_",
-  "_113611_",
-  "dwell.strobe_port$_DFF_P_",
+  # start cells sized up in place on paths that the ECO's wires slowed: 2
+  "place14189",
+  "place16023",
 ]
 # EXCEPT END
 
