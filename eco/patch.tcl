@@ -487,6 +487,25 @@ proc net_distance {inst net} {
   }
   return $nearest
 }
+# Clock arrivals come from placement estimates of the routed tree.
+estimate_parasitics -placement
+proc leaf_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {sg13g2_*df*} [[[$iterm getInst] getMaster] getName]]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return $::mean_arrival
+}
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_eq -cells] -filter "name == CLK"] {
+  set value [get_property $pin arrival_max_rise]
+  if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+    lappend arrivals $value
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "ECO mean clk_eq arrival %.3f ns over %d registers" $mean_arrival [llength $arrivals]]
 foreach inst $new_registers {
   set name [string map {\\ {}} [$inst getName]]
   set clocks {}
@@ -501,12 +520,29 @@ foreach inst $new_registers {
       lappend [expr {$pin eq "CLK" ? "clocks" : "resets"}] [list [net_distance $inst $net] $net]
     }
   }
+  # Among the leaves with room whose nearest pin is at most 60 um farther than
+  # the nearest one's, the leaf whose sinks are clocked closest to the mean
+  # register clock arrival wins, so that new registers that launch and capture
+  # each other (the SWITCHES counter) sit on leaves of like latency.
   set clock ""
+  set open {}
   foreach item [lsort -integer -index 0 $clocks] {
     if {[sink_count [lindex $item 1]] < $fanout_limit} {
-      set clock [lindex $item 1]
-      break
+      lappend open $item
     }
+  }
+  if {[llength $open]} {
+    set reach [expr {[lindex $open 0 0] + [um 60]}]
+    set best ""
+    foreach item $open {
+      lassign $item length net
+      if {$length > $reach} break
+      set offset [expr {abs([leaf_arrival $net] - $mean_arrival)}]
+      if {$best eq "" || $offset < [lindex $best 0]} {
+        set best [list $offset $net]
+      }
+    }
+    set clock [lindex $best 1]
   }
   set reset ""
   foreach item [lsort -integer -index 0 $resets] {
