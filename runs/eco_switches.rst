@@ -43,8 +43,8 @@ Runs
 
 Every run below used ``signoff`` version 1.6d and 8 threads per OpenROAD session, on 2026-12-25 and 26, on the
 1.0 database of run release (build/flow/stages, copied from that run's clone; it equals a fresh build byte for
-byte). The patch grew over three attempts, and the routing of its nets took a fourth. None of them has yet
-given an ECO database that passes sign-off; the last (eco_d) misses setup by 25 ps on one path.
+byte). The patch grew over three attempts, and the routing and clocking of its nets took two more. Run eco_e
+gave the first ECO database that meets timing and passes every finished check of the ECO configuration.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +81,12 @@ given an ECO database that passes sign-off; the last (eco_d) misses setup by 25 
        0.025 ns on one endpoint, ``decoder.switches[1]`` to ``decoder.switches[2]`` (equiv, rtl, gatesim 24 of 24,
        frozen, clocks, electrical, routing, antenna, lvs 12 of 12, power and ir passed; drc, faults, goals and
        record were still running)
+   * - eco_e
+     - cbcd153
+     - as eco_d, with each new register's clock leaf chosen by latency as well as distance
+     - finished database: func setup +0.045 / +1.777 / +2.515 ns, hold +0.170 / +0.106 / +0.044 ns at slow / typ /
+       fast (sign-off). Every check of the ECO configuration that finished passed (slack only flagged the pending
+       row that had nothing left to cover); drc, faults, goals and record are reported below
    * - rk
      - clone of 36ca621, fast-forwarded to 3ec9e4b and 02add88 before its ECO began
      - as eco_c
@@ -112,8 +118,9 @@ What failed and why
 * **The last path.** In eco_d the routed repair brought setup to -0.025 ns. The path is the new ``SWITCHES``
   counter itself, 20 gates from ``decoder.switches[1]`` through the saturation compare and the increment to
   ``decoder.switches[2]``, launched from a clock leaf at 2.426 ns and captured on one at 2.110 ns. The leaf of each
-  new register is chosen by distance alone, so the counter's bits sit on leaves 0.32 ns apart. Choosing the
-  counter's leaves by their latency as well is the next step.
+  new register was chosen by distance alone, so the counter's bits sat on leaves 0.32 ns apart. From commit
+  cbcd153 the leaf, among those within 60 um of the nearest with room, is the one whose sinks are clocked closest
+  to the mean clk_eq arrival (3.859 ns with placement estimates); in eco_e setup at the slow corner is +0.045 ns.
 * **Start paths.** Paths of 1.0 with thin margins move with the ECO: a start net that loses a load to the sweep is
   routed again (``place20552`` went from 0.196 to 0.266 pF in eco_a), and new wires and clock sinks sit beside old
   ones (``engine.lanes[2].multiplier.sum_q[30]`` went from +0.061 to -0.004 ns). repair_routed.tcl may size such
@@ -131,48 +138,49 @@ What failed and why
 Where the ECO stands
 --------------------
 
-The patch is functionally right (sign-off equiv and rtl, gatesim 24 of 24 on the synthesized and final netlists
-in eco_d), and the function checks of the ECO configuration pass on the patched sources: bench 17 of 17,
-coverage 99.66% of lines and 97.82% of branches, mutants 30 of 30 and 20 of 20. eco_d's database against 1.0:
+The patch is functionally right (sign-off equiv and rtl, gatesim 24 of 24 on the synthesized and final netlists),
+and the function checks of the ECO configuration pass on the patched sources: bench 17 of 17, coverage 99.66% of
+lines and 97.82% of branches, mutants 30 of 30 and 20 of 20. eco_e's database against 1.0, from sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.0 (run release)
-     - eco_d
+     - eco_e
    * - Setup func, slow / typ / fast (ns)
      - +0.061 / +1.779 / +2.020
-     - -0.025 / +1.784 / +2.007
+     - +0.045 / +1.777 / +2.515
    * - Hold func, slow / typ / fast (ns)
      - +0.174 / +0.103 / +0.051
-     - +0.171 / +0.107 / +0.042
+     - +0.170 / +0.106 / +0.044
    * - Setup shift, slow / typ / fast (ns)
      - +24.354 / +27.397 / +29.078
-     - +24.159 / +27.285 / +29.017
+     - +24.083 / +27.237 / +28.990
    * - Hold shift, slow / typ / fast (ns)
      - +0.140 / +0.087 / +0.045
-     - +0.146 / +0.091 / +0.042
+     - +0.146 / +0.090 / +0.044
    * - Power at typ, workload run
      - 90.81 mW
-     - 91.42 mW
+     - 91.44 mW
    * - Hold buffers (macro pin, scan chain, other)
      - 742, 1.19% (599, 125, 18)
-     - 752, 1.19% of 1,033,306 um2 (599, 135, 18)
+     - 751, 1.19% of 1,033,259 um2 (599, 134, 18)
    * - Cells removed, start cells sized up in place
      - 
-     - 383, 2 (``place16023``, ``place14189``)
+     - 383, 1 (``place14189``)
    * - Scan chains 1 to 4 (flops)
      - 835, 836, 836, 835
      - 840, 855, 843, 836
 
-The func setup figures are those of the 9_final summary (flow constraints); sign-off read -0.0246 ns at the slow
-corner. Hold and shift figures are sign-off's. build/eco/reports/eco_cells.txt lists the 1,168 cells that the patch and
-repair stages added (702 gates, 32 registers, 416 fanout buffers, hold and repair buffers; the antenna diodes
-aside), and removed.txt the 383 that it took out. Its LEF equals the committed one. Its Liberty views move outside the ``cfg_*`` arcs as in eco_b, and
-``make eco-lib-compare`` fails. The next attempt should choose the counter's clock leaves by latency as well and
-rebuild the Liberty port budgets against a fixed reference register. Until then signoff/pending lists the
-configuration.
+The worst setup path at the slow corner runs from ``dwell.fresh`` to ``tap_store.live[1].power[8]``, a 1.0 path
+whose net the ECO's wires reach; 1.0's own worst path (``engine.lanes[2].multiplier.sum_q[30]``) lost some of
+its margin in eco_d as well. build/eco/reports/eco_cells.txt lists the 1,167 cells that the patch and repair
+stages added (702 gates, 32 registers, 416 fanout buffers, hold and repair buffers; the antenna diodes aside),
+and removed.txt the 383 that it took out. The LEF equals the committed one. The Liberty views move outside the
+``cfg_*`` arcs as in eco_b, and ``make eco-lib-compare`` fails on them; rebuilding the port budgets against a
+fixed reference register is the next step there. eco_e ran on a development build, not a clean checkout, and
+its ECO configuration has no ``--record`` rows yet, so release 1.1 is not signed off.
 
 Repeatability
 -------------

@@ -476,9 +476,8 @@ except = [
   "place20114",
   "place20136",
   "weak_buffer_func_2922850",
-  # start cells sized up in place on paths that the ECO's wires slowed: 2
+  # start cells sized up in place on paths that the ECO's wires slowed: 1
   "place14189",
-  "place16023",
 ]
 # EXCEPT END
 
