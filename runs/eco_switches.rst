@@ -179,8 +179,32 @@ its margin in eco_d as well. build/eco/reports/eco_cells.txt lists the 1,167 cel
 stages added (702 gates, 32 registers, 416 fanout buffers, hold and repair buffers; the antenna diodes aside),
 and removed.txt the 383 that it took out. The LEF equals the committed one. The Liberty views move outside the
 ``cfg_*`` arcs as in eco_b, and ``make eco-lib-compare`` fails on them; rebuilding the port budgets against a
-fixed reference register is the next step there. eco_e ran on a development build, not a clean checkout, and
-its ECO configuration has no ``--record`` rows yet, so release 1.1 is not signed off.
+fixed reference register is the next step there. Sign-off of the ECO configuration on eco_e (``--out build/signoff/ikaite_eq_switches_eco_e``, without
+``--release``) passed 30 checks, DRC with the kit's extra rules among them (862 rules, no marker; density not
+checked), and the goals on the frozen figures:
+
+.. code-block:: text
+
+   pass cells_added: 1167 (at most 2324)
+   pass cells_removed: 383 (at most 1162)
+   pass cells_moved: 1 (at most 50)
+   pass cells_resized: 1 (at most 50)
+   pass nets_rerouted: 3097 (at most 4648)
+   ERROR faults       7 of 8 items passed, 124 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ikaite_eq_switches (not signed off): 30 passed; failed: slack, faults, record
+
+Slack failed only on its pending row, which had nothing left to cover and is gone. The fault
+``liberty_moved_outside_configuration`` cannot be planted while ``make eco-lib-compare`` fails on the clean
+database, and record had no rows for the configuration; a ``--record`` run on the same database followed
+(``build/signoff/eco_record``). The own checks on the ECO database passed: ``make eco-own-checks`` 7 of 7
+(scan shift through 8 chains of 5,952 flops, the reset check on the patched RTL and the final netlist, clock
+report, hold report, floorplan and SRAM fan-in), ``make eco-handoff-check`` 5 views within 20 ps and the pin
+table unchanged, and ``make eco-switch-count`` (65,537 switches). The clock report gives clk_eq a skew of 0.547 ns
+and a latest sink at 2.634 ns in func mode at the slow corner (1.0: 0.544 and 2.622 ns; limits 0.6 and 2.7 ns),
+and 2.712 ns in shift mode (reported only).
+
+eco_e ran on a development build, not a clean checkout, so release 1.1 is not declared.
 
 Repeatability
 -------------
