@@ -197,7 +197,14 @@ checked), and the goals on the frozen figures:
 Slack failed only on its pending row, which had nothing left to cover and is gone. The fault
 ``liberty_moved_outside_configuration`` cannot be planted while ``make eco-lib-compare`` fails on the clean
 database, and record had no rows for the configuration; a ``--record`` run on the same database followed
-(``build/signoff/eco_record``). The own checks on the ECO database passed: ``make eco-own-checks`` 7 of 7
+(``build/signoff/eco_record``) and wrote the configuration's 19 figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ikaite_eq_switches (not signed off): 31 passed; failed: faults; not applicable: levels, record
+
+The one miss left is that fault, whose own check fails on the Liberty moves. The own checks on the ECO database passed: ``make eco-own-checks`` 7 of 7
 (scan shift through 8 chains of 5,952 flops, the reset check on the patched RTL and the final netlist, clock
 report, hold report, floorplan and SRAM fan-in), ``make eco-handoff-check`` 5 views within 20 ps and the pin
 table unchanged, and ``make eco-switch-count`` (65,537 switches). The clock report gives clk_eq a skew of 0.547 ns

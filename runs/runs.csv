@@ -37,4 +37,4 @@ eco_b,2026-12-25,36ca621,ECO on the 1.0 database: 206 gates and 32 registers; fu
 eco_c,2026-12-26,02add88,ECO on the 1.0 database: 702 gates and 32 registers (equiv passes at the patch stage); routed repair stops on DRT-0352,-6.209,-864.35,0.018,0,not finished,
 rk,2026-12-26,02add88,clean clone (36ca621 brought to 02add88 before its ECO): 1.0 part of make signoff --release SIGNOFF PASS 32; ECO stopped as eco_c,0.061,0.00,0.045,0,0,1021776
 eco_d,2026-12-26,6d4d88a,ECO as eco_c with incremental global routes free of the layer reserve; ECO sign-off: slack misses by 0.025 ns (equiv rtl gatesim frozen clocks lvs pass),-0.025,-0.02,0.042,0,,1033306
-eco_e,2026-12-26,cbcd153,ECO as eco_d with clock leaves chosen by latency; ECO sign-off: every finished check passed (drc faults goals record reported in runs/eco_switches.rst),0.045,0.00,0.044,0,,1033259
+eco_e,2026-12-26,cbcd153,ECO as eco_d with clock leaves chosen by latency; ECO sign-off 30 passed (slack faults record failed) then --record 31 passed (faults failed); own checks 7 of 7,0.045,0.00,0.044,0,0,1033259

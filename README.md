@@ -47,8 +47,10 @@ the routed 1.0 database (interface specification, section Switch read-back; runs
   cbcd153: 702 gates and 32 registers added, 383 cells swept) the ECO database meets timing in both modes at
   every corner (func setup +0.045 ns at slow, hold +0.044 ns at fast), and every check of the ECO configuration
   that had finished passed, equiv, rtl, gatesim, frozen, clocks, electrical, routing, antenna, LVS, power and IR
-  among them. It ran on a development build, not a clean checkout, and the configuration has no `--record` rows
-  yet. signoff/pending lists it.
+  among them; with `--record` (rows in runs/signoff.csv) 31 checks passed and only faults failed, on a fault
+  whose own check (`make eco-lib-compare`) fails on the clean database. The own checks, `make eco-handoff-check`
+  and `make eco-switch-count` passed. It ran on a development build, not a clean checkout, so release 1.1 is not
+  declared. signoff/pending lists what is open.
 - Run rk, a clean clone that ran `make signoff SIGNOFF_ARGS=--release`, signed off 1.0 again (SIGNOFF PASS, own
   checks 7 of 7, handoff-check 5 of 5); its ECO stopped where eco_c did.
 
@@ -88,9 +90,9 @@ those of both.
 
 Open:
 
-- Release 1.1: the ECO configuration is not signed off. Run eco_e's ECO database passed every finished check, but
-  on a development build and without record rows, and no clean checkout has run the ECO to its end
-  (signoff/pending, runs/eco_switches.rst). Its Liberty views move outside the `cfg_*` arcs (port budgets follow
+- Release 1.1: the ECO configuration is not signed off. Run eco_e's ECO database fails only the faults check,
+  on the Liberty fault below, and no clean checkout has run the ECO to its end (signoff/pending,
+  runs/eco_switches.rst). Its Liberty views move outside the `cfg_*` arcs (port budgets follow
   the clock tree's mean arrival, which new registers move), which `make eco-lib-compare` fails on.
 - Global placement of every 1.0 build diverges after its second timing-driven step (GPL-0323 near iteration 410)
   and reverts to iteration 380 at an overflow of 0.175 (runs/global_place_divergence.rst). The proposed fix changes
