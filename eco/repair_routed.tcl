@@ -1,5 +1,6 @@
 set corners {slow typ fast}
 source flow/setup.tcl
+source eco/held_wires.tcl
 set ::clock_tree_built 1
 set stage_dir build/eco/stages
 set report_dir build/eco/reports
@@ -169,11 +170,15 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
+hold_wires $block
 detailed_route -output_drc $report_dir/4_repair_drc.rpt -verbose 1
+release_wires
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   global_connect
+  hold_wires $block
   detailed_route -output_drc $report_dir/4_repair_drc.rpt -verbose 1
+  release_wires
 }
 filler_placement $fill_cells
 global_connect
