@@ -127,8 +127,16 @@ proc hold_wires {block {skip {}}} {
     if {$wire eq "NULL" || $wire eq ""} continue
     if {[dict exists $skip [$net getName]]} continue
     incr shapes [held_wire_shapes $net]
+    # The router reads every net's route guides and stops on those of a special
+    # net, so they are set aside for the run.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $net clearGuides
     $net setSpecial
-    dict set ::held_wires [$net getName] [list $net [held_wire_data $wire]]
+    dict set ::held_wires [$net getName] [list $net [held_wire_data $wire] $guides]
   }
   puts "HELD WIRES: [dict size $::held_wires] nets held with $shapes shapes"
   return [dict size $::held_wires]
@@ -139,11 +147,15 @@ proc hold_wires {block {skip {}}} {
 proc release_wires {} {
   set changed 0
   dict for {name entry} $::held_wires {
-    lassign $entry net data
+    lassign $entry net data guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} {
       incr changed
