@@ -353,6 +353,7 @@ signoff-eco: $(ECO_FINAL).gds
 	$(MAKE) --no-print-directory eco-handoff-check || status=1; \
 	$(MAKE) --no-print-directory eco-lib-compare || status=1; \
 	$(MAKE) --no-print-directory eco-switch-count || status=1; \
+	$(MAKE) --no-print-directory eco-held-wires-bad || status=1; \
 	exit $$status
 
 # The project's own checks on the final database, its SPEF and its netlist.

@@ -170,15 +170,12 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
-hold_wires $block
-detailed_route -output_drc $report_dir/4_repair_drc.rpt -verbose 1
-release_wires
+file delete $report_dir/4_repair_released.txt
+route_with_held_wires $block $report_dir/4_repair_drc.rpt $report_dir/4_repair_released.txt
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   global_connect
-  hold_wires $block
-  detailed_route -output_drc $report_dir/4_repair_drc.rpt -verbose 1
-  release_wires
+  route_with_held_wires $block $report_dir/4_repair_drc.rpt $report_dir/4_repair_released.txt
 }
 filler_placement $fill_cells
 global_connect
