@@ -1,21 +1,16 @@
 # HELD WIRES
 # The detailed router rips up and reroutes any net near a conflict, the clock
-# trunks and the port nets included, and wire type FIXED does not stop it. It
-# never reroutes a special net, whose special wires it reads as fixed shapes. So
-# around each detailed_route of the ECO, the nets that the hand-off views and
-# the clock tree rest on (WHICH WIRES ARE HELD, below), where they kept their
-# wires from the start database, are made special for the run, with its wire's shapes copied as
-# special wires, and turned back into a plain net afterwards. Its own wire is
-# detached for the run, since the router's writer destroys the wire of every net
-# before it writes those that it routed, and attached again after.
-#
-# The shapes are those that the router itself reads from a wire: each path a
-# segment of the layer's width, extended at both ends by half the width unless a
-# point gives its own extension, and a via at the path's last point. Patches
-# (RECT) are copied as boxes too, which the router itself leaves out.
+# trunks and the port nets included. It never moves a net whose wire is of type
+# FIXED: it marks such a net fixed when it reads the wire, and writes back only
+# the nets that are not. So around each detailed_route of the ECO, the nets that
+# the hand-off views and the clock tree rest on (WHICH WIRES ARE HELD, below),
+# where they kept their wires from the start database, are held: each one's own
+# wire is detached and kept aside, and a copy of it with every path of type
+# FIXED takes its place for the run. Afterwards the copy, which must come out of
+# the router as it went in, gives way to the net's own wire again.
 
-# Nets held by hold_wires, by name: the net, its wire's data, its guides and
-# its detached wire.
+# Nets held by hold_wires, by name: the net, its own (detached) wire, that
+# wire's data, and the data of the FIXED copy.
 set ::held_wires [dict create]
 
 # The wire's data as a list, opcode and operand of each entry.
@@ -28,8 +23,13 @@ proc held_wire_data {wire} {
   return $data
 }
 
-proc held_wire_shapes {net} {
-  set wire [$net getWire]
+# A copy of the wire on its net, each path of type FIXED.
+proc held_fixed_copy {net wire} {
+  set copy [odb::dbWire_create $net]
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin $wire
+  $encoder begin $copy
   # The decoder gives no patch's offsets in Tcl, so they are read from the
   # wire's data: a patch is opcode 14 with its four offsets (the first as its
   # operand, the others as opcode 11), in the decoder's order.
@@ -39,152 +39,80 @@ proc held_wire_shapes {net} {
     if {([$wire getOpcode $index] & 0x1f) != 14} continue
     set patch {}
     for {set offset 0} {$offset < 4} {incr offset} {
-      if {$offset && ([$wire getOpcode [expr {$index + $offset}]] & 0x1f) != 11} {
-        error "held wires: patch without its four offsets on [$net getName]"
-      }
       lappend patch [$wire getData [expr {$index + $offset}]]
     }
     lappend patches $patch
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set count 0
-  set op [$decoder next]
-  while {$op != $odb::dbWireDecoder_END_DECODE} {
-    set layer ""
-    set points {}
-    set via ""
-    set rects {}
-    # One path: its layer, then points, vias and patches up to the next path.
-    while 1 {
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-        set layer [$decoder getLayer]
-      } elseif {$op == $odb::dbWireDecoder_POINT} {
-        lappend points [concat [$decoder getPoint] -1]
-      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend points [$decoder getPoint_ext]
-      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-      } elseif {$op == $odb::dbWireDecoder_VIA} {
-        set via [$decoder getVia]
-      } elseif {$op == $odb::dbWireDecoder_RECT} {
-        if {![llength $patches]} {
-          error "held wires: more patches decoded than read on [$net getName]"
-        }
-        lappend rects [lindex $patches 0]
-        set patches [lrange $patches 1 end]
-      }
-      set op [$decoder next]
-      if {$op <= 3 || $op == $odb::dbWireDecoder_END_DECODE} break
-    }
-    if {$layer eq "" || ![llength $points]} {
-      error "held wires: path without layer or point on [$net getName]"
-    }
-    set width [$layer getWidth]
-    set half [expr {$width / 2}]
-    lassign [lindex $points 0] x1 y1 e1
-    lassign [lindex $points end] x2 y2 e2
-    foreach rect $rects {
-      lassign $rect dx1 dy1 dx2 dy2
-      odb::dbSBox_create $swire $layer [expr {$x2 + $dx1}] [expr {$y2 + $dy1}] [expr {$x2 + $dx2}] [expr {$y2 + $dy2}] STRIPE
-      incr count
-    }
-    if {[llength $points] > 1 && ![llength $rects]} {
-      if {$x1 > $x2 || $y1 > $y2} {
-        lassign [list $x2 $y2 $e2 $x1 $y1 $e1] x1 y1 e1 x2 y2 e2
-      }
-      set e1 [expr {$e1 < 0 ? $half : $e1}]
-      set e2 [expr {$e2 < 0 ? $half : $e2}]
-      if {$y1 == $y2} {
-        odb::dbSBox_create $swire $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}] STRIPE 1 $width
-      } elseif {$x1 == $x2} {
-        odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] [expr {$y2 + $e2}] STRIPE 2 $width
-      } else {
-        error "held wires: diagonal segment on [$net getName]"
-      }
-      incr count
-    }
-    if {$via ne ""} {
-      lassign [lindex $points end] vx vy
-      odb::dbSBox_create $swire $via $vx $vy STRIPE
-      incr count
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      $encoder newPath [$decoder getLayer] FIXED
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      $encoder newPath [$decoder getJunctionValue] FIXED
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      $encoder addPoint {*}[$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      $encoder addPoint {*}[$decoder getPoint_ext]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      $encoder addTechVia [$decoder getTechVia]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      $encoder addVia [$decoder getVia]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      $encoder addRect {*}[lindex $patches 0]
+      set patches [lrange $patches 1 end]
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      $encoder addITerm [$decoder getITerm]
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      $encoder addBTerm [$decoder getBTerm]
+    } else {
+      error "held wires: opcode $op of [$net getName] has no copy"
     }
   }
-  if {[llength $patches]} {
-    error "held wires: fewer patches decoded than read on [$net getName]"
-  }
-  return $count
+  $encoder end
+  return $copy
 }
 
 # Hold every plain net that has a wire, or, if only is a dict, those of them
 # that it names.
 proc hold_wires {block {only ""}} {
   set ::held_wires [dict create]
-  set shapes 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} continue
     if {$only ne "" && ![dict exists $only [$net getName]]} continue
-    incr shapes [held_wire_shapes $net]
-    # The router reads every net's route guides and stops on those of a special
-    # net, so they are set aside for the run.
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    $net setSpecial
-    # The router's writer destroys the wire of every net before it writes those
-    # that it routed, special nets' too, so the wire is detached for the run.
-    dict set ::held_wires [$net getName] [list $net [held_wire_data $wire] $guides $wire]
+    set data [held_wire_data $wire]
     $wire detach
+    set copy [held_fixed_copy $net $wire]
+    dict set ::held_wires [$net getName] [list $net $wire $data [held_wire_data $copy]]
   }
-  puts "HELD WIRES: [dict size $::held_wires] nets held with $shapes shapes"
+  puts "HELD WIRES: [dict size $::held_wires] nets held"
   return [dict size $::held_wires]
 }
 
-# Turn the held nets back into plain nets with their own wires. A held net whose
-# own wire changed or went missing while it was held is an error.
+# Give each held net its own wire back. A FIXED copy that the router changed or
+# removed, or an own wire that changed while it was detached, is an error.
 proc release_wires {} {
   set changed 0
-  set copies 0
   dict for {name entry} $::held_wires {
-    lassign $entry net data guides wire
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    # The router writes a held net's special shapes back as a wire of the net;
-    # that copy gives way to the net's own wire.
+    lassign $entry net wire data copy_data
     set copy [$net getWire]
-    if {$copy ne "NULL" && $copy ne ""} {
+    if {$copy eq "NULL" || $copy eq ""} {
+      incr changed
+      puts "HELD WIRES: $name lost its FIXED copy"
+    } else {
+      if {[held_wire_data $copy] ne $copy_data} {
+        incr changed
+        puts "HELD WIRES: $name was routed again"
+      }
       odb::dbWire_destroy $copy
-      incr copies
     }
     $wire attach $net
-    # A new guide goes to the front of the net's list, so they are created
-    # last first, with their flags.
-    foreach guide [lreverse $guides] {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested connected jumper
-      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $copy setIsConnectedToTerm $connected
-      $copy setIsJumper $jumper
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq ""} {
-      incr changed
-      puts "HELD WIRES: $name lost its wire"
-    } elseif {[held_wire_data $wire] ne $data} {
+    if {[held_wire_data $wire] ne $data} {
       incr changed
       puts "HELD WIRES: $name has another wire"
     }
   }
-  puts "HELD WIRES: [dict size $::held_wires] nets released ($copies router copies dropped), $changed with another wire or none"
+  puts "HELD WIRES: [dict size $::held_wires] nets released, $changed changed"
   if {$changed} {
     error "held wires: $changed held nets changed their wires"
   }
@@ -193,12 +121,11 @@ proc release_wires {} {
 
 # DETAILED ROUTING WITH HELD WIRES
 # First pass: the chosen nets that kept their wires are held, and the router gets
-# held_iterations iterations for the nets without wires. A held wire that still
+# held_iterations iterations for the nets without wires. A held net that still
 # conflicts with them then (a short or spacing fault, mostly where a new cell's
-# pin lies under an old wire) is not held in the second pass: it keeps its wire,
-# which the router may rip up and route again, while all other held wires stay
-# held. Those nets are listed in the file named by released, one a line, with
-# their signal type.
+# pin lies under an old wire) is not held in the second pass, and the router may
+# rip it up and route it again, while all other held wires stay held. Those nets
+# are listed in the file named by released, one a line, with their signal type.
 set ::held_iterations 10
 
 proc held_conflicts {report} {
@@ -217,23 +144,6 @@ proc held_conflicts {report} {
   }
   close $stream
   return [dict keys $nets]
-}
-
-# The router writes back the pin access of the cells that it had to compute it
-# for, and with held (special) nets in the database it crashed there
-# (dbITerm::setAccessPoint) on the new cells, which have none stored. So the
-# pin access of every cell is computed and stored first, with pin_access and
-# no net held, and the router then finds it all in the database. The start
-# cells keep the access points that their guides were made for.
-proc store_pin_access {block} {
-  set missing 0
-  foreach inst [$block getInsts] {
-    if {[$inst getPinAccessIdx] < 0} {
-      incr missing
-    }
-  }
-  pin_access
-  puts "HELD WIRES: pin access stored ($missing cells had none)"
 }
 
 # WHICH WIRES ARE HELD
@@ -321,7 +231,6 @@ proc held_port_nets {block} {
 }
 
 proc route_with_held_wires {block report released} {
-  store_pin_access $block
   hold_wires $block [held_port_nets $block]
   detailed_route -output_drc $report-held.rpt -droute_end_iter $::held_iterations -verbose 1
   set conflicts [held_conflicts $report-held.rpt]
@@ -338,6 +247,7 @@ proc route_with_held_wires {block report released} {
   close $stream
   puts "HELD WIRES: [llength $conflicts] held nets in conflict after $::held_iterations iterations, free in the second pass"
   hold_wires $block $keep
-  detailed_route -output_drc $report -verbose 1
+  # The iteration limit of the first pass stays with the router unless given.
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   release_wires
 }
