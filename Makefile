@@ -353,7 +353,6 @@ signoff-eco: $(ECO_FINAL).gds
 	$(MAKE) --no-print-directory eco-handoff-check || status=1; \
 	$(MAKE) --no-print-directory eco-lib-compare || status=1; \
 	$(MAKE) --no-print-directory eco-switch-count || status=1; \
-	$(MAKE) --no-print-directory eco-held-wires-bad || status=1; \
 	exit $$status
 
 # The project's own checks on the final database, its SPEF and its netlist.
@@ -477,15 +476,6 @@ define switch_count
 	$(SWITCH_COUNT)/$(1)/obj/switch_count > $(SWITCH_COUNT)/$(1)/run.log 2>&1 || true
 endef
 
-# The held wires' own check, on a bad input: release_wires must stop on held
-# nets whose wires changed.
-.PHONY: eco-held-wires-bad
-eco-held-wires-bad: $(FINAL).odb
-	@mkdir -p $(ECO_LOGS)
-	openroad -exit -no_init -threads 4 tests/cases/held_bad/release_changed.tcl > $(ECO_LOGS)/held_bad.log 2>&1 || true
-	grep -E '^HELD WIRES' $(ECO_LOGS)/held_bad.log
-	grep -q '^HELD WIRES BAD CASE PASS' $(ECO_LOGS)/held_bad.log
-
 .PHONY: eco-switch-count eco-switch-count-bad
 eco-switch-count: $(ECO_SRC)/design.json
 	$(call switch_count,good,$(ECO_SRC)/rtl)
@@ -542,8 +532,8 @@ endef
 $(eval $(call hash_rule,eco_repair,$(SETUP) eco/repair.tcl constraints/flow.sdc $(ECO_STAGES)/1_patch.odb))
 $(eval $(call eco_stage_rule,1_patch,eco_patch,eco/patch.tcl))
 $(eval $(call eco_stage_rule,2_repair,eco_repair,eco/repair.tcl))
-$(eval $(call hash_rule,eco_route,$(SETUP) eco/route.tcl eco/held_wires.tcl $(ECO_STAGES)/2_repair.odb))
-$(eval $(call hash_rule,eco_repair_routed,$(SETUP) eco/repair_routed.tcl eco/held_wires.tcl flow/extract.tcl constraints/flow.sdc $(ECO_STAGES)/3_route.odb))
+$(eval $(call hash_rule,eco_route,$(SETUP) eco/route.tcl $(ECO_STAGES)/2_repair.odb))
+$(eval $(call hash_rule,eco_repair_routed,$(SETUP) eco/repair_routed.tcl flow/extract.tcl constraints/flow.sdc $(ECO_STAGES)/3_route.odb))
 $(eval $(call hash_rule,eco_finish,$(SETUP) eco/finish.tcl flow/extract.tcl $(ECO_STAGES)/4_repair.odb))
 $(eval $(call eco_stage_rule,3_route,eco_route,eco/route.tcl))
 $(eval $(call eco_stage_rule,4_repair,eco_repair_routed,eco/repair_routed.tcl))

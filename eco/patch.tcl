@@ -506,64 +506,6 @@ foreach pin [get_pins -of_objects [all_registers -clock clk_eq -cells] -filter "
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "ECO mean clk_eq arrival %.3f ns over %d registers" $mean_arrival [llength $arrivals]]
-# Leaves of the port registers: those that capture an input port or launch an
-# output port, other than the configuration stream's, scan_en and test_mode. A new
-# sink on such a leaf moves the leaf's arrival and with it the port's arcs in the
-# Liberty views, so new registers go elsewhere while another leaf is in reach.
-# The port registers are found through the netlist: forward from each input
-# port and back from each output port through gates, up to the first flops.
-# A leaf that clocks such a register is still taken when no other one is in
-# reach, and the log says so.
-proc is_flop {inst} {
-  return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
-}
-proc port_flops {net forward} {
-  set flops [dict create]
-  set seen [dict create]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$forward != [$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_flop $inst]} {
-        # An asynchronous reset reaches every flop of its domain, and its arcs
-        # rest on the clock tree as a whole: its flops are left out.
-        if {[[$iterm getMTerm] getName] ne "RESET_B"} {
-          dict set flops [$inst getName] $inst
-        }
-        continue
-      }
-      if {[[$inst getMaster] isBlock]} continue
-      foreach other [$inst getITerms] {
-        if {[$other isInputSignal] == $forward || ![$other isOutputSignal] && ![$other isInputSignal]} continue
-        set next [$other getNet]
-        if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND}} {
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return $flops
-}
-set port_leaves [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match cfg_* $name] || $name in {scan_en test_mode clk_eq clk_fe scan_clk}} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  dict for {flop inst} [port_flops $net $forward] {
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL"} {
-      dict set port_leaves [$clock getName] 1
-    }
-  }
-}
-puts "ECO [dict size $port_leaves] leaf clock nets clock port registers"
 foreach inst $new_registers {
   set name [string map {\\ {}} [$inst getName]]
   set clocks {}
@@ -584,19 +526,10 @@ foreach inst $new_registers {
   # each other (the SWITCHES counter) sit on leaves of like latency.
   set clock ""
   set open {}
-  set port_open {}
   foreach item [lsort -integer -index 0 $clocks] {
     if {[sink_count [lindex $item 1]] < $fanout_limit} {
-      if {[dict exists $port_leaves [[lindex $item 1] getName]]} {
-        lappend port_open $item
-      } else {
-        lappend open $item
-      }
+      lappend open $item
     }
-  }
-  if {![llength $open]} {
-    set open $port_open
-    puts "ECO $name: only leaves of port registers in reach"
   }
   if {[llength $open]} {
     set reach [expr {[lindex $open 0 0] + [um 60]}]

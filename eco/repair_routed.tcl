@@ -1,6 +1,5 @@
 set corners {slow typ fast}
 source flow/setup.tcl
-source eco/held_wires.tcl
 set ::clock_tree_built 1
 set stage_dir build/eco/stages
 set report_dir build/eco/reports
@@ -170,12 +169,11 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
-file delete $report_dir/4_repair_released.txt
-route_with_held_wires $block $report_dir/4_repair_drc.rpt $report_dir/4_repair_released.txt
+detailed_route -output_drc $report_dir/4_repair_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   global_connect
-  route_with_held_wires $block $report_dir/4_repair_drc.rpt $report_dir/4_repair_released.txt
+  detailed_route -output_drc $report_dir/4_repair_drc.rpt -verbose 1
 }
 filler_placement $fill_cells
 global_connect
