@@ -128,12 +128,75 @@ What failed and why
   register input.
 * **Liberty.** In eco_b the ECO's views moved outside the ``cfg_*`` arcs, the worst being the ``dwell_slot`` hold
   constraint at the slow corner (1.165 to 1.061 ns), ``dwell_strobe`` setup (39 ps), the reset and ``scan_in``
-  arcs (up to 83 ps in shift mode) and ``clk_fe``'s pin capacitance (0.0478 to 0.0479 pF). The port budgets are
-  referenced to the register nearest the clock's mean arrival (``at_mean_arrival``), which 32 new sinks move from
-  ``engine.lanes[3].multiplier.ii_high[14]`` (2.118 ns) to ``engine.lanes[2].multiplier.qq_low[12]`` (2.076 ns),
-  and new wires lie beside the port paths (``dwell_slot[0]``'s input net from 0.136 to 0.143 pF).
-  ``make eco-lib-compare`` fails on them. The LEF came out equal to the committed one, whose third comment line no
-  longer names the stage folder (commit 36ca621; the abstract itself is that of release 1.0).
+  arcs (up to 83 ps in shift mode) and ``clk_fe``'s pin capacitance (0.0478 to 0.0479 pF); eco_e alike, with
+  ``dwell_slot[5]`` the worst (hold rise 1.165 to 0.976 ns at the slow corner). ``make eco-lib-compare`` fails on
+  them. This record first put that down to the port budgets' reference register (``at_mean_arrival``), which the
+  new sinks move. A reading of the ``dwell_slot[5]`` path in the start and eco_e databases on 2026-12-26 (slow
+  SPEF, constraints/views/func.sdc, ``report_checks -path_delay min``) showed otherwise: write_timing_model sets the
+  input delay aside, and the path itself changed. The wire from the port's input buffer (``input20805``) to
+  ``dwell.slot_port[5]`` went from 0.118 to 0.152 pF, its delay from 0.480 to 0.594 ns, and the clk_eq port's own
+  wire from 0.111 to 0.116 pF, which makes every clk_eq sink about 5 ps later. Neither net was touched by the ECO:
+  the detailed router ripped them up and routed them again. Of the 67,512 nets that the start and eco_e databases
+  share, 1,578 have other wires in eco_e (63 of them clock nets), against 1,167 cells added; sign-off's
+  ``nets_rerouted`` counts 3,097. The LEF came out equal to the committed one, whose third comment line no longer
+  names the stage folder (commit 36ca621; the abstract itself is that of release 1.0).
+
+Holding the port and clock wires
+--------------------------------
+
+The second attempt at the Liberty views (the first was eco_e's, which the views of eco_b had already shown to
+move) kept the ECO's detailed routing off the nets that the views rest on. Two changes went in, on the 1.0 database
+of run release and with 8 threads per session:
+
+* **Clock leaves.** A new register no longer joins a leaf clock net that clocks a port register (a flop reached
+  from an input, other than through ``RESET_B``, or reaching an output, through gates only; the ``cfg_*`` ports,
+  ``scan_en``, ``test_mode`` and the clocks left out), while another leaf is in reach. 957 port flops on 201 leaf
+  nets; no new register had to take one of those.
+* **Held wires.** Around each detailed_route, the nets of each port's paths up to the first flops, those flops'
+  clock nets up to the clock ports, and every clock net (3,518 nets, 3,486 with wires) were held, in a first pass of
+  ten iterations, and any held net still in conflict then was freed for a second pass.
+
+None of the forms tried gave a routed database without violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Code
+     - How the wires were held
+     - Result at 3_route
+   * - eco_f
+     - 5ae2880, 6caf3b2
+     - every net that kept its wire (66,868) made special, with its shapes as special wires and its guides set
+       aside
+     - 838 violations after ten iterations (50 minutes), Metal2 shorts between new nets and held wires at new cells;
+       the router then crashed writing pin access back (``dbITerm::setAccessPoint``)
+   * - eco_g
+     - cdd162d
+     - port and clock nets made special; pin access of all cells stored with ``pin_access`` first, which stopped the
+       crash
+     - 194 violations after ten iterations, 51 held nets in them (30 clock nets, 21 signal nets, 39 of them on port
+       paths or their clocks). With those freed, the same 194 stayed through 64 iterations, whether the freed
+       nets kept their wires or lost them (the incremental global route then rerouted none of them)
+   * - eco_h
+     - 20b3778
+     - port and clock nets given a copy of their wire with every path of type FIXED, which the router reads as fixed
+       and does not write back; their own wires kept aside; the router's own pin access
+     - the router left every FIXED copy as it was. 189 violations after ten iterations (176 shorts, 13 spacing, all on
+       Metal2), 50 held nets in them; with those freed, 378 at the start of the second pass and 377 after four
+       iterations. Stopped
+
+In eco_g and eco_h the violations sat where new cells' pins lie under held Metal2 wires, and freeing the held nets
+did not clear them, while eco_e, with nothing held, ended with none. Why the freed nets were not moved was not
+found. Neither change reached a finished database, so the ECO stages were returned to those of eco_e (commit
+67b038f), and ``make eco-lib-compare`` still fails there. A third attempt should keep the new cells out of the
+places under the port and clock nets' Metal2 wires in the patch stage, so that no held wire covers a new pin.
+
+Run rl, a clean clone of cdd162d (its ECO scripts brought to 20b3778 before its ECO began) built beside eco_g and
+eco_h on the 15 cores (two 8-thread sessions, load up to 16), ran ``make signoff SIGNOFF_ARGS=--release``. Its 1.0
+part passed: SIGNOFF PASS (32 passed; frozen and levels not applicable), own checks 7 of 7, ``make handoff-check``
+5 views within tolerance. Its 7_repair, 8_route, 8_2_eco to 8_4_eco and 9_final databases and its 9_final DEF
+equal those of run release byte for byte; 8_1_global_route.odb differs, as in rk. Its ECO was stopped in 3_route.
 
 Where the ECO stands
 --------------------
@@ -178,8 +241,8 @@ whose net the ECO's wires reach; 1.0's own worst path (``engine.lanes[2].multipl
 its margin in eco_d as well. build/eco/reports/eco_cells.txt lists the 1,167 cells that the patch and repair
 stages added (702 gates, 32 registers, 416 fanout buffers, hold and repair buffers; the antenna diodes aside),
 and removed.txt the 383 that it took out. The LEF equals the committed one. The Liberty views move outside the
-``cfg_*`` arcs as in eco_b, and ``make eco-lib-compare`` fails on them; rebuilding the port budgets against a
-fixed reference register is the next step there. Sign-off of the ECO configuration on eco_e (``--out build/signoff/ikaite_eq_switches_eco_e``, without
+``cfg_*`` arcs as in eco_b, and ``make eco-lib-compare`` fails on them (see Liberty above, and Holding the port and
+clock wires). Sign-off of the ECO configuration on eco_e (``--out build/signoff/ikaite_eq_switches_eco_e``, without
 ``--release``) passed 30 checks, DRC with the kit's extra rules among them (862 rules, no marker; density not
 checked), and the goals on the frozen figures:
 
@@ -219,9 +282,10 @@ Repeatability
 Run rk rebuilt 1.0 beside the ECO development on the same 15 cores (up to three 8-thread sessions at once). Its
 databases equal those of run release up to 8_route, except 8_1_global_route.odb, whose pin-access records differ
 in one count (755 against 753) without changing 8_route. From 8_2_eco on some wires differ (377 lines of the
-9_final DEF), while the netlist is the same, and the build still signed off. Byte-for-byte repeatability of 1.0
-is therefore shown only without oversubscription, as in runs release and record. The ECO stages of rk and eco_c
-gave the same figures.
+9_final DEF), while the netlist is the same, and the build still signed off. The ECO stages of rk and eco_c gave
+the same figures. Run rl, built beside one other 8-thread session (load up to 16 on 15 cores), repeated run
+release byte for byte from 8_route to 9_final, so load alone does not explain rk's difference; its cause was not
+found.
 
 Not run
 -------

@@ -38,3 +38,7 @@ eco_c,2026-12-26,02add88,ECO on the 1.0 database: 702 gates and 32 registers (eq
 rk,2026-12-26,02add88,clean clone (36ca621 brought to 02add88 before its ECO): 1.0 part of make signoff --release SIGNOFF PASS 32; ECO stopped as eco_c,0.061,0.00,0.045,0,0,1021776
 eco_d,2026-12-26,6d4d88a,ECO as eco_c with incremental global routes free of the layer reserve; ECO sign-off: slack misses by 0.025 ns (equiv rtl gatesim frozen clocks lvs pass),-0.025,-0.02,0.042,0,,1033306
 eco_e,2026-12-26,cbcd153,ECO as eco_d with clock leaves chosen by latency; ECO sign-off 30 passed (slack faults record failed) then --record 31 passed (faults failed); own checks 7 of 7,0.045,0.00,0.044,0,0,1033259
+eco_f,2026-12-26,6caf3b2,ECO 3_route with all 66868 untouched nets held as special nets: 838 violations after 10 iterations then the router crashed writing pin access; stopped,,,,0,838,
+eco_g,2026-12-26,cdd162d,ECO 3_route with port and clock nets held as special nets and pin access stored first: 194 violations after 10 iterations and after 64 more with the 51 conflicting nets freed; stopped,,,,0,194,
+eco_h,2026-12-26,20b3778,ECO 3_route with port and clock nets held by FIXED copies: 189 violations after 10 iterations and 377 in the second pass with the 50 conflicting nets freed; stopped,,,,0,377,
+rl,2026-12-26,cdd162d,clean clone (ECO scripts at 20b3778): 1.0 part of make signoff --release SIGNOFF PASS 32 and own checks 7 of 7; 8_route to 9_final equal run release byte for byte; ECO stopped in 3_route,0.061,0.00,0.045,0,0,1021776

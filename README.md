@@ -92,13 +92,19 @@ Open:
 
 - Release 1.1: the ECO configuration is not signed off. Run eco_e's ECO database fails only the faults check,
   on the Liberty fault below, and no clean checkout has run the ECO to its end (signoff/pending,
-  runs/eco_switches.rst). Its Liberty views move outside the `cfg_*` arcs (port budgets follow
-  the clock tree's mean arrival, which new registers move), which `make eco-lib-compare` fails on.
+  runs/eco_switches.rst). Its Liberty views move outside the `cfg_*` arcs, which `make eco-lib-compare` fails on:
+  the ECO's detailed routing rips up and reroutes nets that the ECO did not touch (1,578 of the start's nets in
+  eco_e, 63 of them clock nets), among them port wires (`dwell_slot[5]`'s input wire from 0.118 to 0.152 pF) and
+  the clk_eq port's wire. Two attempts have missed this target: eco_e's, and holding the port and clock nets'
+  wires during the ECO's routing (runs eco_f to eco_h), which left 189 or more Metal2 shorts at new cells' pins
+  under held wires. The next attempt keeps new cells from under those wires.
 - Global placement of every 1.0 build diverges after its second timing-driven step (GPL-0323 near iteration 410)
   and reverts to iteration 380 at an overflow of 0.175 (runs/global_place_divergence.rst). The proposed fix changes
   the 1.0 database, so it waits for the next full implementation.
-- Byte-for-byte repeatability of 1.0 holds without oversubscription only: run rk, built beside other flows on 15
-  cores, routed a few wires differently from 8_2_eco on (same netlist) and still signed off.
+- Byte-for-byte repeatability of 1.0: run rk, built beside two other 8-thread flows on 15 cores, routed a few wires
+  differently from 8_2_eco on (same netlist) and still signed off; run rl, built beside one other, repeated run
+  release byte for byte from 8_route to 9_final and signed off 1.0 again (runs/eco_switches.rst). rk's difference
+  is not explained.
 - Under a stricter reading of the kit's antenna deck (run `strict_antenna`), one net, `bank0.save_high[10]` into a
   scan-data pin, reads a cumulative ratio of 201.6 against 200; sign-off and the flow pass it. Not repaired.
 - In shift mode the clk_eq tree's latest sink is at 2.702 ns at the slow corner. The clock report judges skew and
