@@ -186,8 +186,10 @@ None of the forms tried gave a routed database without violations:
        Metal2), 50 held nets in them; with those freed, 378 at the start of the second pass and 377 after four
        iterations. Stopped
 
-In eco_g and eco_h the violations sat where new cells' pins lie under held Metal2 wires, and freeing the held nets
-did not clear them, while eco_e, with nothing held, ended with none. Why the freed nets were not moved was not
+In eco_h, 188 of the 189 violations of the first pass lie over a new cell (the centre of each marker inside the
+outline of a cell that the patch or repair added, read against the 2_repair database), and one over a start cell
+only: the new cells' pins lie under held Metal2 wires. Freeing those nets did not clear the violations, while eco_e,
+with nothing held, ended with none. Why the freed nets were not moved was not
 found. Neither change reached a finished database, so the ECO stages were returned to those of eco_e (commit
 67b038f), and ``make eco-lib-compare`` still fails there. A third attempt should keep the new cells out of the
 places under the port and clock nets' Metal2 wires in the patch stage, so that no held wire covers a new pin.
