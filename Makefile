@@ -26,15 +26,6 @@ LOGS = $(BUILD)/logs
 SYNTH_DIR = $(BUILD)/orfs/results/ihp-sg13g2/ikaite_eq/base
 SYNTH_ODB = $(SYNTH_DIR)/1_synth.odb
 
-# The ECO of release 1.1 builds under build/eco.
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_STAGES = $(ECO)/stages
-ECO_REPORTS = $(ECO)/reports
-ECO_LOGS = $(ECO)/logs
-ECO_FINAL = $(ECO_STAGES)/9_final
-ECO_HANDOFF = $(ECO)/handoff
-
 RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
 SDC = $(sort $(wildcard constraints/*.sdc))
 SETUP = flow/setup.tcl
@@ -220,21 +211,21 @@ early: $(EARLY_ODB)
 	signoff run signoff/ikaite_eq.toml --early $(EARLY_ODB)
 
 # Every landing: the sign-off tool's function checks, the model's own tests,
-# the flow through global placement with its checks, the early sign-off run on
-# that database, the floorplan and SRAM fan-in checks on their bad cases, and
-# the function checks and model tests of the ECO's patched copy.
-# The goals are left to the whole run, since the outline's need a layout.
+# the SWITCHES saturation bench and its bad case, the bench's training runs
+# built at three lanes, the flow through global placement with its checks, the
+# early sign-off run on that database, and the floorplan and SRAM fan-in checks
+# on their bad cases. The goals are left to the whole run, since the outline's
+# need a layout.
 ci:
 	signoff run signoff/ikaite_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	python3 -m pytest -q model
+	$(MAKE) --no-print-directory switch-count
+	$(MAKE) --no-print-directory switch-count-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early EARLY_ODB=$(STAGES)/5_1_global.odb
 	$(MAKE) --no-print-directory check-floorplan-bad BAD_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-sram-fanin-bad BAD_STAGE=5_1_global
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/ikaite_eq_switches.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
-	python3 -m pytest -q $(ECO_SRC)/model
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 # LAYOUT PICTURE
 # doc/images/placed.png is generated from the placed database by this target.
@@ -323,15 +314,13 @@ scan-shift-bad: $(STAGES)/5_2_stitch.odb
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, every check of the
 # sign-off tool in both modes at every corner, then the project's own checks on
-# the final views and the views against the layout. The same follows for the
-# ECO of release 1.1 on that database, with its own configuration. Each part
-# runs even when an earlier one fails, and the target fails if any did.
+# the final views and the views against the layout, and the SWITCHES saturation
+# bench. Each part runs even when an earlier one fails, and the target fails if
+# any did.
 SIGNOFF_OUT ?= build/signoff/ikaite_eq
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_OUT ?= build/signoff/ikaite_eq_switches
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 FINAL = $(STAGES)/9_final
-.PHONY: signoff signoff-eco own-checks
+.PHONY: signoff own-checks
 signoff: $(FINAL).gds
 	@mkdir -p $(REPORTS)
 	status=0; \
@@ -340,23 +329,10 @@ signoff: $(FINAL).gds
 	grep -q '^SIGNOFF PASS' $(REPORTS)/signoff.txt || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
-signoff-eco: $(ECO_FINAL).gds
-	@mkdir -p $(ECO_REPORTS)
-	status=0; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	signoff run signoff/ikaite_eq_switches.toml --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) 2>&1 | tee $(ECO_REPORTS)/signoff.txt || status=1; \
-	grep -q '^SIGNOFF PASS' $(ECO_REPORTS)/signoff.txt || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-handoff-check || status=1; \
-	$(MAKE) --no-print-directory eco-lib-compare || status=1; \
-	$(MAKE) --no-print-directory eco-switch-count || status=1; \
+	$(MAKE) --no-print-directory switch-count || status=1; \
 	exit $$status
 
 # The project's own checks on the final database, its SPEF and its netlist.
-# The ECO runs them on its own database, chains and RTL.
 OWN_REPORTS ?= $(REPORTS)
 OWN_LOGS ?= $(LOGS)
 OWN_RTL ?= $(RTL_DIR)
@@ -443,150 +419,34 @@ handoff-check-bad:
 	  echo "the abstract's check passed a LEF whose clk_eq has no antenna values"; exit 1; fi
 	grep -E '^FAIL lef: .* without their antenna values' $(HANDOFF)/logs/lef_noantenna.log
 
-# ECO SOURCE
-# Release 1.1 adds STATUS[17:10] and SWITCHES as an ECO on the 1.0 database. The
-# patches in eco/ are applied to a copy of the sources under build/eco/src, which
-# gets its own design.json.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl tb model tests design.json
-.PHONY: eco-source
-$(eval $(call hash_rule,eco_source,$(ECO_PATCHES) scripts/eco/design_json.py $(shell find $(ECO_COPIED) -type f | sort)))
-eco-source: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(HASH)/eco_source.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
-	python3 scripts/eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
-	mv $(ECO_SRC)/design.json.new $@
-
 # SWITCH COUNTER
 # SWITCHES saturates only after 65,535 switches, which the bench's twelve runs
-# cannot afford. tests/switch_count_tb.sv in the patched copy drives 65,537 of
-# them on the RTL (about 20 s of simulation), and its bad case must fail on a
-# counter that wraps.
-SWITCH_COUNT = $(ECO)/switch_count
+# cannot afford. tests/switch_count_tb.sv drives 65,537 of them on the RTL
+# (about 20 s of simulation), and its bad case must fail on a counter that wraps.
+SWITCH_COUNT = build/switch_count
 SWITCH_COUNT_MODELS = $(foreach m,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/$(m).v)
 define switch_count
 	rm -rf $(SWITCH_COUNT)/$(1)/obj && mkdir -p $(SWITCH_COUNT)/$(1)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL \
 	  --timescale 1ns/1ps -CFLAGS -O2 --Mdir $(SWITCH_COUNT)/$(1)/obj --top-module switch_count_tb -o switch_count \
-	  $(ECO_SRC)/tests/switch_count_tb.sv $(2)/*.v $(SWITCH_COUNT_MODELS) > $(SWITCH_COUNT)/$(1)/build.log 2>&1 \
+	  tests/switch_count_tb.sv $(2)/*.v $(SWITCH_COUNT_MODELS) > $(SWITCH_COUNT)/$(1)/build.log 2>&1 \
 	  || { tail -20 $(SWITCH_COUNT)/$(1)/build.log; exit 1; }
 	$(SWITCH_COUNT)/$(1)/obj/switch_count > $(SWITCH_COUNT)/$(1)/run.log 2>&1 || true
 endef
 
-.PHONY: eco-switch-count eco-switch-count-bad
-eco-switch-count: $(ECO_SRC)/design.json
-	$(call switch_count,good,$(ECO_SRC)/rtl)
+.PHONY: switch-count switch-count-bad
+switch-count:
+	$(call switch_count,good,$(RTL_DIR))
 	grep -E '^(INFO|SWITCH COUNT)' $(SWITCH_COUNT)/good/run.log
 	grep -q '^SWITCH COUNT PASS' $(SWITCH_COUNT)/good/run.log
 
-eco-switch-count-bad: $(ECO_SRC)/design.json
-	rm -rf $(SWITCH_COUNT)/bad && mkdir -p $(SWITCH_COUNT)/bad && cp -r $(ECO_SRC)/rtl $(SWITCH_COUNT)/bad/
-	patch -d $(SWITCH_COUNT)/bad -p1 -s < $(ECO_SRC)/tests/faults/switches_wrap.patch
+switch-count-bad:
+	rm -rf $(SWITCH_COUNT)/bad && mkdir -p $(SWITCH_COUNT)/bad && cp -r $(RTL_DIR) $(SWITCH_COUNT)/bad/rtl
+	patch -d $(SWITCH_COUNT)/bad -p1 -s < tests/faults/switches_wrap.patch
 	$(call switch_count,bad,$(SWITCH_COUNT)/bad/rtl)
 	if grep -q '^SWITCH COUNT PASS' $(SWITCH_COUNT)/bad/run.log; then \
 	  echo "the switch count passed a SWITCHES counter that wraps"; exit 1; fi
 	grep '^SWITCH COUNT FAIL SWITCHES 00000001 after 65537 switches' $(SWITCH_COUNT)/bad/run.log
-
-# ECO SYNTHESIS AND PATCH
-# The patched copy goes through ORFS's synthesis with the settings of 1.0, as
-# its own variant. scripts/eco/cones.py compares the two netlists and lists the
-# cells that the routed 1.0 database needs.
-ECO_SYNTH_DIR = $(BUILD)/orfs/results/ihp-sg13g2/ikaite_eq/eco
-ECO_NETLIST = $(ECO_SYNTH_DIR)/1_2_yosys.v
-CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-.PHONY: eco-synth eco-patch eco-place eco-repair eco-route eco-final
-$(eval $(call hash_rule,eco_synth,$(HASH)/eco_source.sha flow/config.mk))
-$(eval $(call hash_rule,eco_cones,scripts/eco/cones.py $(SYNTH_DIR)/1_2_yosys.v $(ECO_NETLIST) $(STAGES)/9_final.v))
-$(eval $(call hash_rule,eco_patch,$(SETUP) eco/patch.tcl constraints/flow.sdc $(ECO)/patch.txt $(STAGES)/9_final.odb $(REPORTS)/scan_chains.txt))
-
-# Files that 1.0's stages write beside their databases
-$(STAGES)/9_final.v: $(STAGES)/9_final.odb
-	@test -f $@
-$(REPORTS)/scan_chains.txt: $(STAGES)/5_2_stitch.odb
-	@test -f $@
-
-eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(HASH)/eco_synth.sha $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk RTL_DIR=$(ECO_SRC)/rtl LANES=$(LANES) FLOW_VARIANT=eco clean_synth
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk RTL_DIR=$(ECO_SRC)/rtl LANES=$(LANES) FLOW_VARIANT=eco synth
-
-eco-patch: $(ECO)/patch.txt
-$(ECO)/patch.txt: $(HASH)/eco_cones.sha
-	@mkdir -p $(ECO_LOGS)
-	python3 scripts/eco/cones.py $(SYNTH_DIR)/1_2_yosys.v $(ECO_NETLIST) $(STAGES)/9_final.v $(CELL_LIB) $@.new > $(ECO_LOGS)/cones.log 2>&1 \
-	  || { tail -5 $(ECO_LOGS)/cones.log; exit 1; }
-	grep -v '^CHANGED' $(ECO_LOGS)/cones.log
-	mv $@.new $@
-
-# ECO STAGES
-define eco_stage_rule
-$(ECO_STAGES)/$(1).odb: $(HASH)/$(2).sha
-	@mkdir -p $(ECO_LOGS)
-	$$(call STAGE_OPENROAD,$(4)) $(3) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }
-	@! grep -E '^\[ERROR|^Error' $(ECO_LOGS)/$(1).log
-endef
-
-$(eval $(call hash_rule,eco_repair,$(SETUP) eco/repair.tcl constraints/flow.sdc $(ECO_STAGES)/1_patch.odb))
-$(eval $(call eco_stage_rule,1_patch,eco_patch,eco/patch.tcl))
-$(eval $(call eco_stage_rule,2_repair,eco_repair,eco/repair.tcl))
-$(eval $(call hash_rule,eco_route,$(SETUP) eco/route.tcl $(ECO_STAGES)/2_repair.odb))
-$(eval $(call hash_rule,eco_repair_routed,$(SETUP) eco/repair_routed.tcl flow/extract.tcl constraints/flow.sdc $(ECO_STAGES)/3_route.odb))
-$(eval $(call hash_rule,eco_finish,$(SETUP) eco/finish.tcl flow/extract.tcl $(ECO_STAGES)/4_repair.odb))
-$(eval $(call eco_stage_rule,3_route,eco_route,eco/route.tcl))
-$(eval $(call eco_stage_rule,4_repair,eco_repair_routed,eco/repair_routed.tcl))
-$(eval $(call eco_stage_rule,9_final,eco_finish,eco/finish.tcl))
-eco-place: $(ECO_STAGES)/1_patch.odb
-eco-repair: $(ECO_STAGES)/2_repair.odb
-eco-route: $(ECO_STAGES)/3_route.odb
-eco-final: $(ECO_STAGES)/9_final.odb
-
-# ECO VIEWS AND CHECKS
-# The ECO database gets the GDS, the hand-off views and the own checks of 1.0,
-# each in a folder of its own under build/eco.
-.PHONY: eco-gds eco-handoff eco-handoff-check eco-own-checks eco-views eco-lib-compare
-$(eval $(call gds_rule,$(ECO_STAGES)))
-eco-gds: $(ECO_FINAL).gds
-
-eco-handoff:
-	@mkdir -p $(ECO_HANDOFF)
-	STAGE_DIR=$(ECO_STAGES) HANDOFF_DIR=$(ECO_HANDOFF) $${PYTHON_EXE:-python3} scripts/handoff/build.py | tee $(ECO_HANDOFF)/handoff.txt
-
-eco-handoff-check:
-	STAGE_DIR=$(ECO_STAGES) $(MAKE) --no-print-directory handoff-check HANDOFF=$(ECO_HANDOFF)
-
-# The committed views of release 1.1, copied from the built ones.
-eco-views:
-	mkdir -p lib/switches
-	cp $(ECO_HANDOFF)/lib/ikaite_eq_*.lib lib/switches/
-
-# The except list of the ECO configuration's [frozen] table, written from the
-# ECO's own reports into signoff/ikaite_eq_switches.toml.
-.PHONY: eco-frozen-except
-eco-frozen-except:
-	python3 scripts/eco/frozen_except.py $(ECO)/patch.txt $(ECO_REPORTS)/removed.txt $(ECO_REPORTS)/resized.txt \
-	  $(ECO_REPORTS)/scan_chains.txt signoff/ikaite_eq_switches.toml
-
-# doc/images/eco.png is generated from the ECO database by this target.
-.PHONY: picture-eco
-picture-eco: $(ECO_FINAL).odb
-	$${PYTHON_EXE:-python3} scripts/eco/eco_picture.py $(ECO_FINAL).def $(FINAL).def $(ECO_REPORTS)/eco_cells.txt \
-	  $(ECO_REPORTS)/removed.txt doc/images/eco.png
-
-# Each Liberty view of the ECO against the committed one of 1.0: only arcs of
-# the configuration ports may move.
-eco-lib-compare:
-	status=0; \
-	for view in func_slow func_typ func_fast shift_slow shift_fast; do \
-	  python3 scripts/eco/lib_compare.py lib/ikaite_eq_$$view.lib $(ECO_HANDOFF)/lib/ikaite_eq_$$view.lib --allowed 'cfg_*' || status=1; \
-	done; \
-	exit $$status
-
-eco-own-checks: $(ECO_FINAL).gds
-	$(MAKE) --no-print-directory own-checks FINAL=$(ECO_FINAL) OWN_REPORTS=$(ECO_REPORTS) OWN_LOGS=$(ECO_LOGS) \
-	  OWN_RTL=$(ECO_SRC)/rtl SIMCHECK=build/simcheck/eco
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The

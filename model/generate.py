@@ -9,9 +9,9 @@ import sys
 from ikaite_eq_model import (
     BANKS, OP_BANK_READ, OP_BANK_WRITE, OP_PLAN_READ, OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_ID, REG_INIT_POWER,
     REG_INIT_TAP, REG_PACKETS_DROPPED, REG_PAIR_DROPS, REG_PILOT_LENGTH, REG_PILOT_PERIOD, REG_PILOT_START,
-    REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS, REG_STROBES_REPLACED, RESET_BOTH, RESET_EQ, RESET_FE,
-    RESET_INITIAL, STROBE_AFTER_KNOWN, STROBE_IDLE_MEASURE, STROBE_REPLACED, TAPS, WRITABLE, IkaiteEq, PlanEntry,
-    Reference, Undetermined, pack_power_word, pack_tap_word, saturate)
+    REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS, REG_STROBES_REPLACED, REG_SWITCHES, RESET_BOTH,
+    RESET_EQ, RESET_FE, RESET_INITIAL, STROBE_AFTER_KNOWN, STROBE_IDLE_MEASURE, STROBE_REPLACED, TAPS, WRITABLE,
+    IkaiteEq, PlanEntry, Reference, Undetermined, pack_power_word, pack_tap_word, saturate)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -165,10 +165,12 @@ class Segment:
         self.last_known = False
         self.packets = []
 
-    def configure(self, words, quiet):
-        """Packets sent once the samples so far are accepted. For quiet ones the testbench first stops the stream
-        and waits until the engine is empty, and resumes once they are done."""
-        self.packets.append((len(self.samples), quiet, list(words)))
+    def configure(self, words, quiet, at=None):
+        """Packets sent once the samples so far, or those before sample at, are accepted. For quiet ones the
+        testbench first stops the stream and waits until the engine is empty, and resumes once they are done."""
+        position = len(self.samples) if at is None else at
+        assert not self.packets or self.packets[-1][0] <= position, "packet groups out of order"
+        self.packets.append((position, quiet, list(words)))
         self.reference.registers.update(register_values(words))
 
     def strobe(self, slot, flags=0, replaced_slot=None):
@@ -268,7 +270,8 @@ class Run:
             copy.deepcopy(self.model).cut(symbols)
         self.segments.append({"mode": mode, "setup": segment.setup, "answers": segment.answers,
                               "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols,
-                              "counts": counts, "variants": written, "traffic": traffic_words(segment.packets)})
+                              "counts": counts, "variants": written, "traffic": traffic_words(segment.packets),
+                              "states": self.model.strobe_states()})
         self.previous = {"prefix": prefix, "symbols": symbols, "states": self.model.cut_states,
                          "window": cut_window(symbols)}
         return symbols
@@ -324,6 +327,9 @@ class Run:
                 [last << 8 | byte for last, byte in segment["answers"]], 9)
             files[os.path.join(folder, "samples.hex")] = hex_text(segment["samples"], 34)
             files[os.path.join(folder, "strobes.hex")] = hex_text(segment["strobes"], 32)
+            if segment["strobes"]:
+                files[os.path.join(folder, "states.hex")] = hex_text(
+                    [state for pair in segment["states"] for state in pair], 34)
             if segment["counts"]:
                 expect, head = continuations(segment["variants"])
                 files[os.path.join(folder, "counts.hex")] = hex_text(
@@ -533,8 +539,13 @@ def run_switch_idle():
     contexts = {10: 5, 11: 5, 12: 6, 13: 7, 14: 6, 15: 8}
     for index, entry in enumerate(order):
         flags = STROBE_IDLE_MEASURE if index else 0
+        start = len(segment.samples)
         segment.dwell(entry, run.channel(contexts[entry]), 140, marker_at=4, flags=flags)
+        segment.configure(reg_read(REG_STATUS) + reg_read(REG_SWITCHES), quiet=False, at=start + 140)
     symbols = run.end(segment)
+    rules = [switch.rule for switch in run.model.strobe_switches]
+    run.notes.append("load rules: " + " ".join(rule[0] for rule in rules))
+    check(set(rules) == {"fresh", "kept", "restored"}, "read-back missing after a load rule")
 
     dwells = dwell_slices(symbols)
     figures = [f"{mse_db(dwell[7:40]):.0f}/{mse_db(dwell[100:140]):.0f}" for dwell in dwells]
@@ -579,31 +590,39 @@ def run_strobes():
     check(all(run.model.banks[bank][20] is None for bank in range(BANKS)), "context 10 written before its fresh start")
 
     # dwells that end on a known symbol: the last pilot symbol of a field, or inside the SOSF field
-    segment.dwell(30, run.channel(9), 448, marker_at=4)
-    segment.dwell(31, run.channel(10), 400, marker_at=4, flags=STROBE_AFTER_KNOWN)
-    segment.dwell(33, run.channel(9), 200, marker_at=4, replaced_slot=32)
-    segment.dwell(32, run.channel(11), 328, marker_at=4, flags=STROBE_AFTER_KNOWN)
-    segment.dwell(34, run.channel(10), 250, marker_at=4, replaced_slot=31)
-    segment.dwell(33, run.channel(9), 150, marker_at=4, flags=STROBE_AFTER_KNOWN, replaced_slot=30)
+    dwells = ((30, 448, 0, None), (31, 400, STROBE_AFTER_KNOWN, None), (33, 200, 0, 32),
+              (32, 328, STROBE_AFTER_KNOWN, None), (34, 250, 0, 31), (33, 150, STROBE_AFTER_KNOWN, 30))
+    for entry, count, flags, replaced in dwells:
+        switch_read_back(segment, entry, count, flags, replaced)
     check_after_known(segment, run.end(segment))
 
     # INIT_POWER of 0 also sets the floor F to 0, so the fresh start's zero estimates give its first updates no shift.
-    setup = (reg_read(REG_STROBES_REPLACED) + reg_read(REG_STATUS) + reg_read(REG_PAIR_DROPS)
-             + context_read(10) + context_read(9) + reg_write(REG_INIT_POWER, 0))
+    setup = (reg_read(REG_STROBES_REPLACED) + reg_read(REG_STATUS) + reg_read(REG_SWITCHES)
+             + reg_read(REG_PAIR_DROPS) + context_read(10) + context_read(9) + reg_write(REG_INIT_POWER, 0))
     segment = run.begin(RESET_FE, setup)
     segment.symbols(run.channel(9), 60)
-    segment.dwell(31, run.channel(10), 200, marker_at=4, replaced_slot=34)
-    segment.dwell(34, run.channel(10), 150, marker_at=4, flags=STROBE_AFTER_KNOWN)
+    switch_read_back(segment, 31, 200, 0, 34)
+    switch_read_back(segment, 34, 150, STROBE_AFTER_KNOWN, None)
     check_after_known(segment, run.end(segment))
     check(run.model.strobes_replaced == 4, "replaced strobes not counted")
     switch_while_stopped(run)
     return run
 
 
+# Each dwell is read back half way, once its switch has shown at the output.
+def switch_read_back(segment, entry, count, flags, replaced):
+    contexts = {30: 9, 31: 10, 32: 11, 33: 9, 34: 10}
+    start = len(segment.samples)
+    segment.dwell(entry, segment.run.channel(contexts[entry]), count, marker_at=4, flags=flags,
+                  replaced_slot=replaced)
+    segment.configure(reg_read(REG_STATUS) + reg_read(REG_SWITCHES) + reg_read(REG_STROBES_REPLACED), quiet=False,
+                      at=start + count)
+
+
 def switch_while_stopped(run):
     # Each dwell but the last ends on three trained known symbols whose updates are still pending when the stream
     # stops. The testbench lets the FIFO and the engine drain before the strobes.
-    setup = reg_write(REG_INIT_POWER, 0xA0800) + reg_read(REG_STROBES_REPLACED)
+    setup = reg_write(REG_INIT_POWER, 0xA0800) + reg_read(REG_STROBES_REPLACED) + reg_read(REG_SWITCHES)
     for entry, context, fresh in ((36, 13, True), (37, 14, False), (38, 15, False), (39, 14, False)):
         setup += plan_write(entry, entry_word(context, fresh=fresh))
     for context in (14, 15):
@@ -621,7 +640,8 @@ def switch_while_stopped(run):
               "updates not pending at a stopped switch")
     check(run.model.strobes_replaced == 9, "strobe before the first new symbol not replaced")
 
-    setup = reg_read(REG_STROBES_REPLACED) + context_read(13) + context_read(14) + context_read(15)
+    setup = (reg_read(REG_STROBES_REPLACED) + reg_read(REG_STATUS) + reg_read(REG_SWITCHES) + context_read(13)
+             + context_read(14) + context_read(15))
     segment = run.begin(RESET_FE, setup)
     segment.symbols(run.channel(14), 40)
     run.end(segment)
@@ -782,7 +802,7 @@ def writes_during_traffic(run):
     segment.dwell(60, run.channel(52), 150, marker_at=4)
     segment.dwell(62, run.channel(50), 150, marker_at=4)
     segment.configure(context_read(50) + context_read(52) + context_read(53) + plan_read(60) + plan_read(62)
-                      + [word for address in range(0x0D) for word in reg_read(address)], quiet=True)
+                      + [word for address in range(0x0E) for word in reg_read(address)], quiet=True)
     segment.symbols(run.channel(50), 20)
     symbols = run.end(segment)
 
@@ -837,7 +857,8 @@ def run_reset_fe():
     segment.dwell(0, run.channel(1), 400, marker_at=8)
     run.end(segment)
 
-    segment = run.begin(RESET_FE, reg_read(REG_STATUS) + reg_read(REG_PAIR_DROPS) + reg_read(REG_STROBES_REPLACED))
+    segment = run.begin(RESET_FE, reg_read(REG_STATUS) + reg_read(REG_PAIR_DROPS) + reg_read(REG_STROBES_REPLACED)
+                        + reg_read(REG_SWITCHES))
     segment.symbols(run.channel(1), 150, markers=(20,))
     run.end(segment)
     check(run.model.pair_drops == 1, "pair drop count")
@@ -860,7 +881,7 @@ def run_reset_eq():
     stored = []
     for context in (0, 30, 31, 32):
         stored += context_read(context)
-    setup = [word for address in range(0x0D) for word in reg_read(address)] + stored
+    setup = [word for address in range(0x0E) for word in reg_read(address)] + stored
     segment = run.begin(RESET_EQ, setup)
     segment.symbols(run.channel(32), 50)
     segment.dwell(3, run.channel(31), 400, marker_at=4)
@@ -868,10 +889,13 @@ def run_reset_eq():
     check(run.segments[-1]["answers"][:6] == [(False, 2), (False, 0), (False, 0x1C), (False, 0xA1),
                                                (False, 0x7E), (True, 0x01)], "ID read-back")
 
-    segment = run.begin(RESET_EQ, stored + reg_read(REG_STATUS))
-    register_answers = 13 * 6
-    check(segment.answers[:-6] == run.segments[1]["answers"][register_answers:],
+    segment = run.begin(RESET_EQ, stored + reg_read(REG_STATUS) + reg_read(REG_SWITCHES))
+    register_answers = 14 * 6
+    check(segment.answers[:-12] == run.segments[1]["answers"][register_answers:],
           "stored contexts changed across eq_rst_n")
+    status, switches = (run.segments[1]["answers"][6 * address + 2:6 * address + 6]
+                        for address in (REG_STATUS, REG_SWITCHES))
+    check(status == switches == [(False, 0)] * 3 + [(True, 0)], "STATUS or SWITCHES not cleared by eq_rst_n")
     segment.dwell(4, run.channel(30), 300, marker_at=4)
     run.end(segment)
 
@@ -879,7 +903,7 @@ def run_reset_eq():
     segment.dwell(3, run.channel(31), 200, marker_at=4)
     run.end(segment, prefix=True)
 
-    segment = run.begin(RESET_BOTH, context_read(31) + reg_read(REG_STATUS))
+    segment = run.begin(RESET_BOTH, context_read(31) + reg_read(REG_STATUS) + reg_read(REG_SWITCHES))
     segment.dwell(1, run.channel(31), 150, marker_at=4)
     run.end(segment)
     return run

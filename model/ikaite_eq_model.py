@@ -27,6 +27,7 @@ REG_INIT_POWER = 0x09
 REG_STROBES_REPLACED = 0x0A
 REG_PACKETS_DROPPED = 0x0B
 REG_PAIR_DROPS = 0x0C
+REG_SWITCHES = 0x0D
 
 # reset value and writable bits of every read-write register
 WRITABLE = {
@@ -305,6 +306,10 @@ class Switch:
     slot: int
     entry: PlanEntry = None
     first_symbol: int = None
+    replaced: int = 0                     # earlier strobes that this one replaced
+    rule: str = None                      # load rule: fresh, kept or restored
+    before: int = None                    # {SWITCHES, STATUS} just before and just after the load
+    after: int = None
 
 
 # MODEL
@@ -323,6 +328,7 @@ class IkaiteEq:
             self.packets_dropped = 0
             self.pair_drops = 0
             self.pair_drops_determined = True
+            self.switches = 0
             self.packet = []
             self.taps = [(0, 0)] * TAPS
             self.powers = [0] * TAPS
@@ -427,7 +433,8 @@ class IkaiteEq:
             return ID_VALUE
         if address == REG_STATUS:
             # Packets are only handled between segments, when no switch is pending, so bit 9 reads zero.
-            return self.live_context | self.live_valid << 7 | self.reference.aligned << 8
+            slot = self.live_slot or 0
+            return self.live_context | self.live_valid << 7 | self.reference.aligned << 8 | slot << 10
         if address in WRITABLE:
             return self.registers[address]
         if address == REG_STROBES_REPLACED:
@@ -438,7 +445,12 @@ class IkaiteEq:
             if not self.pair_drops_determined:
                 raise Undetermined("PAIR_DROPS depends on where the segment was cut")
             return self.pair_drops
+        if address == REG_SWITCHES:
+            return self.switches
         return 0
+
+    def switch_state(self):
+        return self.switches << 18 | self.read_register(REG_STATUS)
 
     # INITIAL VALUES
     def initial_context(self):
@@ -470,9 +482,13 @@ class IkaiteEq:
 
         # restore
         if entry.fresh:
+            switch.rule = "fresh"
             self.taps, self.powers = self.initial_context()
             self.taps_determined = True
-        elif not (self.live_valid and context == self.live_context):
+        elif self.live_valid and context == self.live_context:
+            switch.rule = "kept"
+        else:
+            switch.rule = "restored"
             if None in values:
                 raise Undetermined(f"context {context} restored from never-written bank words")
             self.taps_determined = stored_determined
@@ -480,6 +496,8 @@ class IkaiteEq:
 
         self.live_context = context
         self.live_valid = True
+        self.live_slot = switch.slot
+        self.switches = min(COUNTER_MAX, self.switches + 1)
         self.dwell_entry = entry
         self.dwell_symbols = 0
 
@@ -532,12 +550,17 @@ class IkaiteEq:
         self.traffic_answers = []
         packets = list(packets)
         switches = []
+        self.strobe_switches = []
+        replaced = 0
         for word in strobes:
             flags = word >> 28 & 0xF
             if flags & STROBE_REPLACED:
-                self.strobes_replaced = min(COUNTER_MAX, self.strobes_replaced + 1)
+                replaced += 1
+                self.strobe_switches.append(None)
                 continue
-            switches.append(Switch(word & 0xFFFFF, word >> 20 & 0xFF))
+            switches.append(Switch(word & 0xFFFFF, word >> 20 & 0xFF, replaced=replaced))
+            self.strobe_switches.append(switches[-1])
+            replaced = 0
         positions = [switch.position for switch in switches]
         if positions != sorted(positions):
             raise AssertionError("strobe positions out of order")
@@ -582,6 +605,18 @@ class IkaiteEq:
         self.pending = []
         return symbols
 
+    def strobe_states(self):
+        """{SWITCHES, STATUS} before and after the load of each strobe of the last segment. A replaced strobe
+        loads nothing, so the state before the switch that replaces it, the next strobe, holds throughout."""
+        states = []
+        for index, switch in enumerate(self.strobe_switches):
+            if switch is None:
+                before = self.strobe_switches[index + 1].before
+                states.append((before, before))
+            else:
+                states.append((switch.before, switch.after))
+        return states
+
     def _drop(self, index):
         self.pair_drops = min(COUNTER_MAX, self.pair_drops + 1)
         self.drop_indices.append(index)
@@ -594,6 +629,8 @@ class IkaiteEq:
 
         tuser = 0
         if switch is not None:
+            # Strobes that this one replaced are counted by now, which is all that a read during traffic can tell.
+            self.strobes_replaced = min(COUNTER_MAX, self.strobes_replaced + switch.replaced)
             for update in self.pending:
                 update.symbol.dropped = True
             self.pending = []
@@ -601,9 +638,10 @@ class IkaiteEq:
             if word is None:
                 raise Undetermined(f"strobe to plan entry {switch.slot}, never written")
             switch.entry = PlanEntry.decode(word)
-            self.live_slot = switch.slot
             switch.first_symbol = number
+            switch.before = self.switch_state()
             self._switch(switch)
+            switch.after = self.switch_state()
             tuser |= 4
 
         known, first, reference = self.reference.next_symbol(marker)

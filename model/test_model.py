@@ -5,9 +5,10 @@ import pytest
 import generate
 from ikaite_eq_model import (
     OP_PLAN_WRITE, OP_REG_READ, OP_REG_WRITE, REG_INIT_POWER, REG_PACKETS_DROPPED, REG_PAIR_DROPS,
-    REG_PILOT_LENGTH, REG_PILOT_PERIOD, REG_PILOT_START, REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, RESET_EQ,
-    RESET_FE, IkaiteEq, PlanEntry, Reference, Symbol, Update, filter_output, pack_power_word, pack_tap_word,
-    round_sample, scrambler_sequence, unpack_context, update_shift)
+    REG_PILOT_LENGTH, REG_PILOT_PERIOD, REG_PILOT_START, REG_REF_AMP, REG_SCRAMBLER_INIT, REG_SOSF_SEED, REG_STATUS,
+    REG_STROBES_REPLACED, REG_SWITCHES, RESET_EQ, RESET_FE, STROBE_REPLACED, IkaiteEq, PlanEntry, Reference, Symbol,
+    Update, filter_output, pack_power_word, pack_tap_word, round_sample, scrambler_sequence, unpack_context,
+    update_shift)
 
 
 def standard_scrambler(length):
@@ -199,6 +200,54 @@ def test_cut_state_keeps_updates_up_to_fourth_last():
         shorter.run(samples[:2 * count], [5 << 20])
         assert whole.cut_states[count][:2] == (tuple(shorter.taps), tuple(shorter.powers))
     assert whole.cut_states[17] != whole.cut_states[18]
+
+
+# SWITCH READ-BACK
+def switching_model():
+    model = IkaiteEq()
+    for entry, context, fresh in ((5, 1, True), (6, 1, False), (7, 2, False), (9, 3, True)):
+        model.configure(words(OP_PLAN_WRITE, entry, *PlanEntry(context, 2, 4, False, fresh).encode().to_bytes(4, "big")))
+    model.configure(generate.context_write(2, [(0x400000, 0)] * 8, [0x800] * 8))
+    return model
+
+
+def test_every_load_rule_counts():
+    model = switching_model()
+    model.run(symbol_samples(30, marker_at=0), [5 << 20, 6 << 20 | 20, 7 << 20 | 40])
+    assert [switch.rule for switch in model.strobe_switches] == ["fresh", "kept", "restored"]
+    assert model.read_register(REG_SWITCHES) == 3
+    assert model.read_register(REG_STATUS) == 7 << 10 | 1 << 8 | 1 << 7 | 2
+
+
+def test_replaced_strobe_loads_and_counts_nothing():
+    model = switching_model()
+    strobes = [5 << 20, STROBE_REPLACED << 28 | 9 << 20 | 20, 7 << 20 | 20]
+    model.run(symbol_samples(30, marker_at=0), strobes)
+    assert model.read_register(REG_SWITCHES) == 2 and model.read_register(REG_STROBES_REPLACED) == 1
+    assert model.read_register(REG_STATUS) >> 10 == 7
+
+    # the state around each load: nothing moves at the replaced strobe
+    first, replaced, second = model.strobe_states()
+    assert first == (0, 1 << 18 | 5 << 10 | 1 << 7 | 1)
+    assert replaced == (second[0], second[0]) == (first[1] | 1 << 8, first[1] | 1 << 8)
+    assert second[1] == 2 << 18 | 7 << 10 | 1 << 8 | 1 << 7 | 2
+
+
+def test_switch_read_back_across_resets():
+    model = switching_model()
+    model.run(symbol_samples(30, marker_at=0), [5 << 20, 7 << 20 | 20])
+    model.reset(RESET_FE)
+    assert model.read_register(REG_SWITCHES) == 2 and model.read_register(REG_STATUS) >> 10 == 7
+    model.reset(RESET_EQ)
+    assert model.read_register(REG_SWITCHES) == 0 and model.read_register(REG_STATUS) == 0
+
+
+def test_switches_saturate():
+    model = switching_model()
+    model.switches = 0xFFFD
+    model.run(symbol_samples(40, marker_at=0), [5 << 20, 6 << 20 | 20, 9 << 20 | 40, 7 << 20 | 60])
+    assert [state[1] >> 18 for state in model.strobe_states()] == [0xFFFE, 0xFFFF, 0xFFFF, 0xFFFF]
+    assert model.read_register(REG_SWITCHES) == 0xFFFF
 
 
 # PACKETS AND PAIRING

@@ -22,10 +22,12 @@ module cfg_decoder (
   output wire [15:0] init_power,
   output wire [3:0]  shift_floor,
   input  wire [6:0]  live_context,
+  input  wire [7:0]  live_slot,
   input  wire        live_valid,
   input  wire        aligned,
   input  wire        switch_pending,
   input  wire        strobe_replaced,
+  input  wire        swap,
   input  wire        pair_drop,
   output wire        access_request,
   output wire [2:0]  access_target,
@@ -138,6 +140,7 @@ module cfg_decoder (
   reg  [18:0] init_tap_reg;
   reg  [19:0] init_power_reg;
   reg  [15:0] strobes_replaced;
+  reg  [15:0] switches;
   reg  [15:0] packets_dropped;
   reg  [15:0] pair_drops;
 
@@ -200,6 +203,7 @@ module cfg_decoder (
       strobes_replaced <= 16'd0;
       packets_dropped  <= 16'd0;
       pair_drops       <= 16'd0;
+      switches         <= 16'd0;
     end else begin
       if (strobe_replaced & (strobes_replaced != 16'hffff))
         strobes_replaced <= strobes_replaced + 16'd1;
@@ -207,6 +211,8 @@ module cfg_decoder (
         packets_dropped <= packets_dropped + 16'd1;
       if (pair_drop & (pair_drops != 16'hffff))
         pair_drops <= pair_drops + 16'd1;
+      if (swap & (switches != 16'hffff))
+        switches <= switches + 16'd1;
     end
   end
 
@@ -216,7 +222,7 @@ module cfg_decoder (
   always @(*) begin
     case (payload[7:0])
       8'h00:   read_value = 32'h1ca17e01;
-      8'h01:   read_value = {22'd0, switch_pending, aligned, live_valid, live_context};
+      8'h01:   read_value = {14'd0, live_slot, switch_pending, aligned, live_valid, live_context};
       8'h02:   read_value = {17'd0, ref_amp_reg};
       8'h03:   read_value = {17'd0, sosf_seed_reg};
       8'h04:   read_value = {14'd0, scrambler_init_reg};
@@ -228,6 +234,7 @@ module cfg_decoder (
       8'h0a:   read_value = {16'd0, strobes_replaced};
       8'h0b:   read_value = {16'd0, packets_dropped};
       8'h0c:   read_value = {16'd0, pair_drops};
+      8'h0d:   read_value = {16'd0, switches};
       default: read_value = 32'd0;
     endcase
   end

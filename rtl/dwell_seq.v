@@ -16,6 +16,7 @@ module dwell_seq #(
   output wire [9:0]      switch_position,
   input  wire            swap,
   output reg  [6:0]      live_context,
+  output reg  [7:0]      live_slot,
   output reg             live_valid,
   output reg             live_train,
   output reg  [3:0]      live_step,
@@ -95,6 +96,7 @@ module dwell_seq #(
   reg  [3:0] pending_avg;
   reg        pending_train;
   reg        pending_fresh;
+  reg  [7:0] pending_slot;
 
   wire       keep_now = ~pending_fresh & live_valid & (pending_context == live_context);
   wire       save_busy = |swap_step[LOW_STEP-1:0];
@@ -149,6 +151,14 @@ module dwell_seq #(
     end
   end
 
+  // Plan entry of the pending switch, replaced with it by a later strobe
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pending_slot <= 8'd0;
+    else if (strobe_port)
+      pending_slot <= slot_port;
+  end
+
   assign switch_pending = pending;
   assign switch_ready = ready & ~strobe_port;
   assign switch_position = position;
@@ -180,6 +190,7 @@ module dwell_seq #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_context <= 7'd0;
+      live_slot    <= 8'd0;
       live_valid   <= 1'b0;
       live_train   <= 1'b0;
       live_step    <= 4'd0;
@@ -189,6 +200,7 @@ module dwell_seq #(
       restore_step <= {(LOW_STEP + 1){1'b0}};
     end else if (swap) begin
       live_context <= pending_context;
+      live_slot    <= pending_slot;
       live_valid   <= 1'b1;
       live_train   <= pending_train;
       live_step    <= pending_step;

@@ -319,6 +319,7 @@ module ikaite_eq #(
   wire        access_done;
   wire [63:0] access_read_data;
   wire        strobe_replaced;
+  wire [7:0]  live_slot;
 
   dwell_seq #(.LANES(LANES)) dwell (
     .clk              (clk_eq_root),
@@ -332,6 +333,7 @@ module ikaite_eq #(
     .switch_position  (switch_position),
     .swap             (swap),
     .live_context     (live_context),
+    .live_slot        (live_slot),
     .live_valid       (live_valid),
     .live_train       (live_train),
     .live_step        (live_step),
@@ -486,10 +488,12 @@ module ikaite_eq #(
     .init_power       (init_power),
     .shift_floor      (shift_floor),
     .live_context     (live_context),
+    .live_slot        (live_slot),
     .live_valid       (live_valid),
     .aligned          (aligned),
     .switch_pending   (switch_pending),
     .strobe_replaced  (strobe_replaced),
+    .swap             (swap),
     .pair_drop        (pair_drop),
     .access_request   (access_request),
     .access_target    (access_target),

@@ -201,6 +201,12 @@ command = "python3 scripts/handoff/build.py --check-lef build/handoff/lef/ikaite
 says = "without their antenna values"
 needs = ["build/handoff/lef/ikaite_eq.lef", "build/flow/stages/9_final.v"]
 
+[[fault]]
+name = "switches_wrap"
+patch = "tests/faults/switches_wrap.patch"
+command = "make switch-count"
+says = "SWITCH COUNT FAIL SWITCHES"
+
 # HAND-OFF VIEWS
 # Written by make handoff from the final database.
 [[rebuilt]]
