@@ -5,6 +5,7 @@ module dwell_seq #(
   input  wire            clk,
   input  wire            rst_n,
   input  wire            scan_en,
+  input  wire            flush_n,       // the engine's flush, low while flushing
 
   input  wire            dwell_strobe,
   input  wire [7:0]      dwell_slot,
@@ -76,6 +77,9 @@ module dwell_seq #(
   end
 
   // SWITCH POSITION
+  // The position counts samples since the last flush. A flush restarts the
+  // engine's pair index, so a switch that is pending while the flush reaches
+  // the engine takes position 0 and loads at the first symbol of the new stream.
 
   reg [9:0] count_copy;             // write count as seen after the previous edge
 
@@ -135,8 +139,10 @@ module dwell_seq #(
         low_sent  <= 1'b0;
         ready     <= 1'b0;
         pending   <= 1'b1;
-        position  <= count_copy;
+        position  <= flush_n ? count_copy : 10'd0;
       end else begin
+        if (!flush_n)
+          position <= 10'd0;
         plan_wait <= 1'b0;
         read_wait <= read_due & save_busy;
         tap_sent  <= next_read_tap;

@@ -58,6 +58,10 @@ module eq_engine #(
   localparam [3:0] POSITIONS = TAPS_PER_LANE[3:0];
   localparam [3:0] LAST_PHASE = 2 * POSITIONS - 4'd1;
   localparam CUT_PHASE = TAPS_PER_LANE - 1;
+  // Update positions whose commit select registers at the last edge of the
+  // slot after their update products or earlier: position v registers
+  // TAPS_PER_LANE + v + 3 edges after that slot starts, of KINDS edges.
+  localparam [7:0] SELECT_EARLY = (TAPS_PER_LANE >= 3) ? ((8'd1 << (TAPS_PER_LANE - 2)) - 8'd1) : 8'd0;
 
   // HELPERS
 
@@ -556,8 +560,17 @@ module eq_engine #(
       // TAP ADD
       // The tap and its estimate are picked in the scale cycle, and the commit
       // select is decoded then. Nothing else writes that tap before the add,
-      // so the copy is still current. The train bit is sampled before a swap
-      // edge can clear it, so the last kept update of the old dwell commits.
+      // so the copy is still current.
+      // A commit is gated by the train bit of its own symbol n, which entry 3
+      // of the queue holds from the start of slot n+3 to the start of slot n+4.
+      // A position whose select registers after the start of slot n+3 takes
+      // the bit with the select: at four and five lanes, every position. That
+      // bit is sampled before a swap edge that cuts slot n+3 can clear it, so
+      // the last kept update of the old dwell still commits one edge after
+      // that swap. A position whose select registers at the last edge of slot
+      // n+2 or earlier (position 0 at three lanes) takes the bit when it
+      // commits, in slot n+3 and before any swap edge that cuts it, so that a
+      // swap at the start of slot n+3 drops it.
       reg  [47:0]               pick_tap;
       reg  [47:0]               old_tap;
       reg  [15:0]               old_power;
@@ -578,7 +591,8 @@ module eq_engine #(
         end else begin
           old_tap       <= pick_tap;
           old_power     <= scale_power;
-          commit_select <= kind_2[KINDS-1:TAPS_PER_LANE] & {TAPS_PER_LANE{queue_train[3]}};
+          for (v = 0; v < TAPS_PER_LANE; v = v + 1)
+            commit_select[v] <= kind_2[TAPS_PER_LANE+v] & (SELECT_EARLY[v] | queue_train[3]);
         end
       end
 
@@ -595,7 +609,11 @@ module eq_engine #(
 
       for (position = 0; position < TAPS_PER_LANE; position = position + 1) begin : taps_of_lane
         if (FIRST_TAP + position < 8) begin : real_tap
-          assign commit[FIRST_TAP+position] = commit_select[position] & running;
+          if (SELECT_EARLY[position]) begin : train_at_commit
+            assign commit[FIRST_TAP+position] = commit_select[position] & running & queue_train[3];
+          end else begin : train_at_select
+            assign commit[FIRST_TAP+position] = commit_select[position] & running;
+          end
           assign commit_taps[48*(FIRST_TAP+position) +: 48] = new_tap;
           assign commit_powers[16*(FIRST_TAP+position) +: 16] = new_power[15:0];
         end

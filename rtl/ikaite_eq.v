@@ -325,6 +325,7 @@ module ikaite_eq #(
     .clk              (clk_eq_root),
     .rst_n            (eq_rst_n_s),
     .scan_en          (scan_en),
+    .flush_n          (flush_seen_n),
     .dwell_strobe     (dwell_strobe),
     .dwell_slot       (dwell_slot),
     .write_count      (write_count),
