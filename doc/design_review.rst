@@ -75,7 +75,7 @@ argument.
    * - DR-8
      - medium
      - The plan's size estimate would pick five lanes, which still take 4 cycles a symbol. Above 32,750 cells it would
-       pick three, 22.8 Mbaud against 34 Mbaud, and at three lanes the loop reaches 21 cycles.
+       pick three, 22.8 Mbaud against 34 Mbaud, and at three lanes the loop reaches 25 cycles.
      - ``LANES`` is 4. The first synthesis counts cells at 3, 4 and 5 lanes and the planned size is corrected.
      - first synthesis run record
    * - DR-9

@@ -70,7 +70,8 @@ edge of the port's clock where both ``tvalid`` and ``tready`` are high.
    * - ``dwell_strobe``
      - in
      - clk_eq
-     - one-cycle strobe from the superframe timer at the start of a dwell
+     - one-cycle strobe from the superframe timer at the start of a dwell. Every edge that samples
+       ``dwell_strobe`` high is a strobe.
    * - ``dwell_slot[7:0]``
      - in
      - clk_eq
@@ -148,6 +149,7 @@ A flush returns both FIFO pointers to zero, discards every sample in the FIFO an
 stream unaligned. A reset of ``clk_eq`` clears the live taps and power estimates to zero, clears the live-context
 valid bit, drops a pending dwell switch, empties the output buffer, aborts the packet being received or answered,
 and returns every configuration register to its reset value. The SRAM contents (banks and plan) are kept. A reset of
+``clk_eq`` during a switch's save leaves each bank word of the old context either saved or as it was. A reset of
 ``clk_fe`` alone keeps the live taps, the live context, the configuration registers and a pending switch.
 
 Latencies at the ports
@@ -178,7 +180,8 @@ byte after a reset are taken at edge 4. Edge 4 after ``eq_rst_n`` rises can be e
 Transfers accepted at edges 1 and 2 after a pin falls meet logic that is about to be reset. A sample accepted on
 ``smp_*`` then is lost in the flush, and bytes accepted on ``cfg_in`` then belong to the packet that the reset
 aborts. A packet whose last byte is accepted at edge 1 or 2 may or may not be applied, so software does not send
-one. A strobe sampled at edge 1 or 2 has no effect. Symbols and answers delivered at edges 1 and 2 are correct
+one. A packet whose access is still under way when ``eq_rst_n`` falls (``cfg_in_tready`` not yet high again after
+its last byte) may or may not be applied. A strobe sampled at edge 1 or 2 has no effect. Symbols and answers delivered at edges 1 and 2 are correct
 outputs of the state before the reset.
 
 No port accepts a transfer while the logic behind it is in reset. Every ready and valid output is a register
@@ -325,7 +328,8 @@ Reference
 
 Symbols are counted k = 0, 1, 2 ... from the symbol whose first sample carries ``smp_tuser[1]``. A later marker
 restarts the count, the SOSF register and the pilot schedule at k = 0. A marker on an opening sample that is then
-discarded has no effect. The count saturates at 2^20 - 1. The stream becomes aligned at symbol k = 0. A symbol is known when the stream is aligned and either
+discarded has no effect. The count saturates at 2^20 - 1. Once k has saturated, every later symbol is known exactly
+when the symbol with k = 2^20 - 1 was, until the next marker. The stream becomes aligned at symbol k = 0. A symbol is known when the stream is aligned and either
 k < 270 (SOSF field) or k is in a pilot field::
 
     k >= PILOT_START  and  PILOT_PERIOD != 0  and  (k - PILOT_START) mod PILOT_PERIOD < PILOT_LENGTH
@@ -376,7 +380,8 @@ accepted at ``clk_fe`` edge a is written at ``clk_fe`` edge a+1. It is counted i
 the ``clk_eq`` edge two cycles ahead of edge 0 (edge -2). A sample written at or after edge -2 is not counted.
 
 The first symbol of the new dwell is the first symbol whose first sample has an index of P or more. Every earlier
-symbol belongs to the old dwell.
+symbol belongs to the old dwell. A switch still pending when a flush reaches the engine loads at the first symbol of
+the new stream.
 
 Sequence
 ~~~~~~~~
@@ -404,7 +409,8 @@ Strobes close together
 
 A strobe that arrives before the pending switch has loaded the live taps replaces it. The new strobe records its own
 position and plan entry, the restore starts again, and ``STROBES_REPLACED`` counts one. The replaced strobe has no
-effect. A strobe that arrives after the load starts a new switch.
+effect. A strobe sampled at the load edge L starts a new switch, and one sampled one edge earlier replaces the
+pending one.
 
 The live taps are loaded when the slot of the first symbol of the new dwell starts, so a switch stays pending while
 the engine waits for that symbol's samples, even with its position already reached. A second strobe in that time
@@ -414,7 +420,7 @@ the next symbol belongs to a new dwell.
 Timing
 ~~~~~~
 
-With no backlog, and the first symbol of the new dwell already written, the first filter product with the restored
+With no backlog, and with both samples of the new dwell's first symbol written into the FIFO before edge 0, the first filter product with the restored
 taps is registered at most 8 ``clk_eq`` cycles after the edge that launches the strobe (edge -1). This holds at every
 phase of the engine's slots, including a last symbol of the old dwell whose slot starts up to four cycles after
 edge 0. A backlog of old samples delays the switch until the engine has reached the position; a switch is
@@ -563,8 +569,9 @@ saturate at 0xFFFF and are cleared only by ``eq_rst_n``.
      - ``STATUS``
      - RO
      - 0
-     - [6:0] live context, [7] live-context valid, [8] stream aligned, [9] dwell switch pending, [17:10] plan
-       entry of the live dwell
+     - [6:0] live context, [7] live-context valid, [8] stream aligned, set at the slot start of the symbol with
+       k = 0, [9] dwell switch pending, set at edge 1 after a strobe's edge 0 and cleared at L, [17:10] plan entry of
+       the live dwell
    * - 0x02
      - ``REF_AMP``
      - RW
@@ -609,7 +616,7 @@ saturate at 0xFFFF and are cleared only by ``eq_rst_n``.
      - ``STROBES_REPLACED``
      - RO
      - 0
-     - [15:0] strobes replaced by a later one before their switch
+     - [15:0] strobes replaced by a later one before their switch, counted at edge 2 after the replacing strobe
    * - 0x0B
      - ``PACKETS_DROPPED``
      - RO
@@ -652,7 +659,8 @@ byte of a REG_WRITE. The register holds the new value from edge a+2 on, and a RE
 The engine reads each register at the slot start of a symbol, as listed below. A symbol whose slot starts at or
 before edge a+2 uses the old value, and a symbol whose slot starts at edge a+3 or later uses the new one, except
 where the table says otherwise. Slot starts can be seen at the ports, because with ``sym_tready`` high and the
-output buffer empty a symbol appears seven cycles after its slot starts. Writes to read-only registers and to
+output buffer empty a symbol appears 5 + ceil(8/LANES) cycles after its slot starts (seven at four lanes, eight
+at three). Writes to read-only registers and to
 unlisted addresses are ignored at any time.
 
 .. list-table::
@@ -678,10 +686,10 @@ unlisted addresses are ignored at any time.
        at every slot start
      - the first field start whose slot starts at edge a+3 or later
    * - ``INIT_TAP``, ``INIT_POWER[15:0]``
-     - at the load of a fresh start, at the slot start S of the new dwell's first symbol (taps 0, 2, 4 and 6) and at
-       edge S+1 (the other taps and every power estimate)
-     - every value is old for S at or before a+1 and new for S at a+3 or later. For S = a+2 each tap and estimate
-       is either old or new.
+     - at a fresh start, with S the slot start of the new dwell's first symbol, the taps of lane position j at edge
+       S+j (four lanes: taps 0, 2, 4 and 6 at S, the others at S+1; three lanes: taps 0, 3 and 6 at S, 1, 4 and 7
+       at S+1, 2 and 5 at S+2), and every power estimate at S+2 (three lanes: S+3)
+     - a value read at edge a+3 or later is new, and one read earlier is old
    * - ``INIT_POWER[19:16]`` (F)
      - by the update of symbol n while its step shifts are formed, between the slot starts of symbols n+2 and n+3
      - the update uses the new F if the slot of symbol n+2 starts at edge a+3 or later, and the old F if the slot of
@@ -704,10 +712,12 @@ The banks and the plan each have one port, shared by the dwell sequencer and the
    * - Case
      - Outcome
    * - Configuration access and dwell sequencer want the same SRAM in the same cycle
-     - The sequencer goes first. The configuration access is repeated in the next free cycle. An access is complete
-       only once it has reached the SRAM pins, and its answer carries the data read then.
+     - The sequencer goes first. A bank access is repeated in the next cycle that the sequencer's own accesses
+       leave free. An access is complete only once it has reached the SRAM pins, and its answer carries the data
+       read then.
    * - A strobe arrives while a configuration access to the plan is about to reach the pins
-     - The strobe's plan read takes the port. The configuration access follows, as above, and is not lost.
+     - The strobe's plan read takes the port. A displaced plan access is tried again two cycles later, so strobes on
+       every second edge hold it back until they stop. It is not lost.
    * - BANK_WRITE to a word of the live context
      - Only the bank changes. The live taps are not affected, and the next switch overwrites the word with the live
        taps if the valid bit is set.
@@ -741,10 +751,10 @@ Every symbol whose pair reaches the regressor is filtered and sent on ``sym_tdat
 bits. The output buffer holds four symbols, and ``sym_tready`` reaches only that buffer. While the buffer is full the
 engine stops, the FIFO fills, and ``smp_tready`` falls. No sample and no symbol is ever lost or repeated.
 
-The engine processes one symbol every four ``clk_eq`` cycles while samples are waiting (34.25 Mbaud), 0.7% faster
-than the 34 Mbaud stream. A symbol appears on ``sym_tdata`` seven cycles after the edge at which its slot starts when
-the output buffer is empty. The slot starts at the edge that registers the symbol's second sample in the regressor,
-unless the engine is busy or stopped.
+At four and five lanes the engine processes one symbol every four ``clk_eq`` cycles while samples are waiting
+(34.25 Mbaud), 0.7% faster than the 34 Mbaud stream. A symbol appears on ``sym_tdata`` 5 + ceil(8/LANES) cycles after
+the edge at which its slot starts when the output buffer is empty (seven at four lanes, eight at three). The slot
+starts at the edge that registers the symbol's second sample in the regressor, unless the engine is busy or stopped.
 
 Figures
 ~~~~~~~

@@ -66,6 +66,10 @@ Wrappers keep kit cells out of the units: ``clock_gate`` (``sg13g2_slgcp_1``), `
 and three lanes would give 22.8 Mbaud against a 34 Mbaud stream. The four banks stay at every lane count, and
 ``tap_file`` decouples the lanes from the banks.
 
+The slot, loop and switch figures below are those of four lanes, and five lanes give the same. At three lanes a
+symbol takes six cycles, the update loop is 25 cycles, the swap edge is max(5, E+3), and a switch takes up to 9
+cycles. The limits of 20 cycles for the loop and 8 for a switch therefore hold at four and five lanes only.
+
 Clocks and modes
 ----------------
 
