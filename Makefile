@@ -221,11 +221,13 @@ ci:
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory switch-count
 	$(MAKE) --no-print-directory switch-count-bad
+	$(MAKE) --no-print-directory bench-lanes3
+	$(MAKE) --no-print-directory bench-lanes3-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early EARLY_ODB=$(STAGES)/5_1_global.odb
 	$(MAKE) --no-print-directory check-floorplan-bad BAD_STAGE=5_1_global
 	$(MAKE) --no-print-directory check-sram-fanin-bad BAD_STAGE=5_1_global
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # LAYOUT PICTURE
 # doc/images/placed.png is generated from the placed database by this target.
@@ -447,6 +449,22 @@ switch-count-bad:
 	if grep -q '^SWITCH COUNT PASS' $(SWITCH_COUNT)/bad/run.log; then \
 	  echo "the switch count passed a SWITCHES counter that wraps"; exit 1; fi
 	grep '^SWITCH COUNT FAIL SWITCHES 00000001 after 65537 switches' $(SWITCH_COUNT)/bad/run.log
+
+# THREE LANES
+# The sign-off bench runs the RTL at its default of four lanes. The training
+# runs are built at three lanes as well, and the bad case must fail: there the
+# commit of taps 0, 3 and 6 takes the previous symbol's train bit.
+BENCH_LANES = build/bench_lanes
+.PHONY: bench-lanes3 bench-lanes3-bad
+bench-lanes3:
+	scripts/bench_lanes.sh 3 $(RTL_DIR) $(BENCH_LANES)/lanes3 +test=training
+
+bench-lanes3-bad:
+	rm -rf $(BENCH_LANES)/bad && mkdir -p $(BENCH_LANES)/bad && cp -r $(RTL_DIR) $(BENCH_LANES)/bad/rtl
+	patch -d $(BENCH_LANES)/bad -p1 -s < tests/faults/commit_early_train.patch
+	if scripts/bench_lanes.sh 3 $(BENCH_LANES)/bad/rtl $(BENCH_LANES)/bad/run +test=training > $(BENCH_LANES)/bad/bench.log 2>&1; then \
+	  echo "the three-lane training run passed a commit gated by the previous symbol"; exit 1; fi
+	grep -E '^BENCH LANES FAIL 3 lanes' $(BENCH_LANES)/bad/bench.log
 
 # LANE COUNTS
 # Cell counts at three, four and five lanes, each in its own ORFS variant. The

@@ -15,9 +15,12 @@ from ikaite_eq_model import (
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
+MODE_FLUSH_STROBE = {2: 0x04, 7: 0x08}       # the first strobe is sampled at this clk_eq edge after fe_rst_n falls
 MODE_PREFIX = 0x20
 MODE_COUNTED = 0x40                          # expect holds one continuation per count of delivered old symbols
+MODE_PENDING = 0x80                          # the last strobe's switch is still pending at the cut
 CUT_WINDOW = 72                              # old symbols at most undelivered when the testbench cuts
+PENDING_WINDOW = 136                         # the same after a pending switch's backlog of 224 samples
 STROBE_DRAINED = 0x8                         # placed once the FIFO and the engine are empty
 FREE_CONTEXTS = range(0x60, 0x80)            # left to the testbench in run config
 FREE_ENTRIES = range(0xC0, 0x100)
@@ -164,6 +167,7 @@ class Segment:
         self.reference = Reference(dict(run.model.registers))
         self.last_known = False
         self.packets = []
+        self.flush_strobe = None
 
     def configure(self, words, quiet, at=None):
         """Packets sent once the samples so far, or those before sample at, are accepted. For quiet ones the
@@ -201,6 +205,12 @@ class Segment:
             second_user = 2 if stray_marker and source.chance(stray_marker) else 0
             self.samples.append(second_user << 32 | waveform[2 * index + 1])
 
+    # The strobe comes while fe_rst_n flushes the engine, before the new stream's first sample.
+    def strobe_in_flush(self, slot, edge):
+        assert self.reset == RESET_FE and not self.samples and edge in MODE_FLUSH_STROBE
+        self.flush_strobe = edge
+        self.strobe(slot)
+
     def dwell(self, slot, channel, count, marker_at=None, flags=0, replaced_slot=None, **options):
         self.strobe(slot, flags, replaced_slot)
         markers = () if marker_at is None else (marker_at,)
@@ -225,6 +235,7 @@ class Run:
     def begin(self, reset=RESET_INITIAL, setup=()):
         if self.segments:
             assert reset != RESET_INITIAL
+            assert reset == RESET_FE or not self.previous["pending"], "pending switch dropped by eq_rst_n"
             if self.previous["prefix"]:
                 self.model.cut(self.previous["symbols"])
                 if reset == RESET_FE:
@@ -253,18 +264,23 @@ class Run:
             branches[state][1].append(count)
         return list(branches.values())
 
+    # A strobe after the last sample of a cut segment is still pending when fe_rst_n falls.
     def end(self, segment, prefix=False):
-        mode = segment.reset | (MODE_PREFIX if prefix else 0)
+        pending = prefix and bool(segment.strobes) and segment.strobes[-1] & 0xFFFFF == len(segment.samples)
+        mode = segment.reset | (MODE_PREFIX if prefix else 0) | (MODE_PENDING if pending else 0)
+        mode |= MODE_FLUSH_STROBE.get(segment.flush_strobe, 0)
         counts = []
         if segment.branches:
             assert not segment.packets, "traffic packets in a segment after fe_rst_n alone"
+            assert not pending, "pending switch cut in a segment after fe_rst_n alone"
             symbols, written = self.end_branches(segment, counts)
             mode |= MODE_COUNTED
         else:
             symbols = self.model.run(segment.samples, segment.strobes,
-                                     [(position, words) for position, _, words in segment.packets])
+                                     [(position, words) for position, _, words in segment.packets], pending)
             segment.answers = segment.answers + self.model.traffic_answers
             written = None
+        assert self.model.carried is not None or not pending, "pending switch reached before the cut"
         assert all(symbol.determined for symbol in symbols), "output depends on undetermined taps"
         if prefix:
             copy.deepcopy(self.model).cut(symbols)
@@ -272,8 +288,12 @@ class Run:
                               "samples": segment.samples, "strobes": segment.strobes, "symbols": symbols,
                               "counts": counts, "variants": written, "traffic": traffic_words(segment.packets),
                               "states": self.model.strobe_states()})
-        self.previous = {"prefix": prefix, "symbols": symbols, "states": self.model.cut_states,
-                         "window": cut_window(symbols)}
+
+        # The read-back state of a switch cut while pending is known once it has loaded.
+        if self.previous and self.previous["pending"]:
+            self.segments[-2]["states"][-1] = self.model.carried_load
+        self.previous = {"prefix": prefix, "pending": pending, "symbols": symbols, "states": self.model.cut_states,
+                         "window": cut_window(symbols, segment.strobes[-1] if pending else None)}
         return symbols
 
     def end_branches(self, segment, counts):
@@ -321,13 +341,14 @@ class Run:
         files = {}
         for number, segment in enumerate(self.segments):
             folder = os.path.join(self.name, f"seg{number}")
-            files[os.path.join(folder, "mode.hex")] = hex_text([segment["mode"]], 7)
+            files[os.path.join(folder, "mode.hex")] = hex_text([segment["mode"]], 8)
             files[os.path.join(folder, "setup.hex")] = hex_text(segment["setup"], 9)
             files[os.path.join(folder, "answers.hex")] = hex_text(
                 [last << 8 | byte for last, byte in segment["answers"]], 9)
             files[os.path.join(folder, "samples.hex")] = hex_text(segment["samples"], 34)
             files[os.path.join(folder, "strobes.hex")] = hex_text(segment["strobes"], 32)
             if segment["strobes"]:
+                assert all(None not in pair for pair in segment["states"]), "pending switch never loaded"
                 files[os.path.join(folder, "states.hex")] = hex_text(
                     [state for pair in segment["states"] for state in pair], 34)
             if segment["counts"]:
@@ -350,10 +371,15 @@ class Run:
                 handle.write(text)
 
 
-def cut_window(symbols):
-    """Counts of delivered symbols that a later cut can leave: the last switch has been delivered."""
+def cut_window(symbols, pending=None):
+    """Counts of delivered symbols that a later cut can leave: the last switch has been delivered. Before a
+    pending switch's drained strobe, every symbol has been delivered."""
     switches = [symbol.number for symbol in symbols if symbol.tuser & 4]
     low = max(len(symbols) - CUT_WINDOW, switches[-1] + 1 if switches else 0)
+    if pending is not None and pending >> 28 & STROBE_DRAINED:
+        low = len(symbols)
+    elif pending is not None:
+        low = max(len(symbols) - PENDING_WINDOW, switches[-1] + 1 if switches else 0)
     return range(low, len(symbols) + 1)
 
 
@@ -457,7 +483,32 @@ def run_training():
                      f"gain {first - last:.1f} dB")
     check(first - last >= 10, "training does not converge by 10 dB")
     restore_low_power(run)
+    switch_after_first_update(run)
     return run
+
+
+# A trained dwell restored from the banks makes one update, at its fourth symbol, and its next three updates are
+# dropped by a switch to an entry with training off. Both contexts are read back after each of them is saved.
+def switch_after_first_update(run):
+    setup = plan_write(4, entry_word(24)) + plan_write(5, entry_word(25, train=False))
+    for context in (24, 25):
+        setup += context_write(context, *random_context(run.source))
+    segment = run.begin(RESET_FE, setup)
+    segment.dwell(4, run.channel(24), 7, marker_at=0)
+    segment.dwell(5, run.channel(25), 24)
+    dwells = dwell_slices(run.end(segment))
+    kept = [symbol.number for symbol in dwells[0] if symbol.updates and not symbol.dropped]
+    check(kept == [3] and all(symbol.dropped for symbol in dwells[0][4:]), "updates before the untrained entry")
+
+    segment = run.begin(RESET_FE, context_read(24) + context_read(25))
+    segment.dwell(4, run.channel(24), 40, marker_at=0)
+    segment.dwell(5, run.channel(25), 24)
+    run.end(segment)
+
+    # The stream starts during these reads, so its marker comes late enough for STATUS to show it unaligned.
+    segment = run.begin(RESET_FE, reg_read(REG_STATUS) + reg_read(REG_SWITCHES) + context_read(24) + context_read(25))
+    segment.symbols(run.channel(25), 60, markers=(40,))
+    run.end(segment)
 
 
 # Bank words written with power estimates of 0 and 1 are restored with training on. The floor F keeps the first
@@ -862,7 +913,57 @@ def run_reset_fe():
     segment.symbols(run.channel(1), 150, markers=(20,))
     run.end(segment)
     check(run.model.pair_drops == 1, "pair drop count")
+    switch_across_flush(run)
     return run
+
+
+# A strobe after the last sample of a cut segment leaves its switch pending when fe_rst_n falls, and the switch
+# loads at the first symbol of the new stream. The first cut comes with a backlog of trained context 4 behind the
+# position, the second after a drained strobe at the end of a known field of context 6, with updates pending.
+def switch_across_flush(run):
+    setup = []
+    for entry in range(4, 8):
+        setup += plan_write(entry, entry_word(entry)) + context_write(entry, *random_context(run.source))
+    segment = run.begin(RESET_FE, setup)
+    segment.dwell(4, run.channel(4), 600, marker_at=4)
+    segment.strobe(5)
+    old = run.end(segment, prefix=True)
+    check(not any(symbol.updates for symbol in old[-PENDING_WINDOW - 8:]), "update near a backlog cut")
+
+    segment = run.begin(RESET_FE)
+    segment.symbols(run.channel(5), 120, markers=(4,))
+    new = run.end(segment)
+    check(switch_symbols(new) == [0], "pending switch not loaded at the first new symbol")
+
+    setup = reg_read(REG_STATUS) + reg_read(REG_SWITCHES) + context_read(4) + context_read(5)
+    segment = run.begin(RESET_FE, setup)
+    segment.dwell(6, run.channel(6), 200, marker_at=4)
+    segment.strobe(7, STROBE_DRAINED)
+    old = run.end(segment, prefix=True)
+    check(all(symbol.updates and symbol.dropped for symbol in old[-3:]), "updates not pending at a drained cut")
+
+    segment = run.begin(RESET_FE)
+    segment.symbols(run.channel(7), 100, markers=(0,))
+    new = run.end(segment)
+    check(new[0].tuser == 7, "first symbol of the new stream")
+
+    setup = reg_read(REG_STATUS) + reg_read(REG_SWITCHES) + context_read(5) + context_read(6)
+    segment = run.begin(RESET_FE, setup)
+    segment.symbols(run.channel(7), 60, markers=(40,))
+    run.end(segment)
+
+    # Strobes taken while the flush is under way: at edge 2 the old stream's position is recorded before the flush
+    # reaches the sequencer, and at edge 7 the flush holds it at 0.
+    for entry, context, edge in ((4, 4, 2), (6, 6, 7)):
+        segment = run.begin(RESET_FE)
+        segment.strobe_in_flush(entry, edge)
+        segment.symbols(run.channel(context), 60, markers=(4,))
+        check(switch_symbols(run.end(segment)) == [0], "strobe in a flush not loaded at the first new symbol")
+
+    setup = reg_read(REG_STATUS) + reg_read(REG_SWITCHES) + context_read(7) + context_read(4)
+    segment = run.begin(RESET_FE, setup)
+    segment.symbols(run.channel(6), 60, markers=(40,))
+    run.end(segment)
 
 
 def run_reset_eq():

@@ -339,6 +339,10 @@ class IkaiteEq:
             self.dwell_entry = PlanEntry(0, 0, 0, False, False)
             self.dwell_symbols = 0
             self.reference = Reference(self.registers)
+            self.carried = None
+        elif self.carried is not None:
+            # A switch still pending when the flush reaches the engine loads at the first symbol of the new stream.
+            self.carried.position = 0
         self._flush()
 
     def _flush(self):
@@ -432,9 +436,10 @@ class IkaiteEq:
         if address == REG_ID:
             return ID_VALUE
         if address == REG_STATUS:
-            # Packets are only handled between segments, when no switch is pending, so bit 9 reads zero.
+            # Packets are only handled between segments, where only a switch cut by fe_rst_n can be pending.
             slot = self.live_slot or 0
-            return self.live_context | self.live_valid << 7 | self.reference.aligned << 8 | slot << 10
+            pending = self.carried is not None
+            return self.live_context | self.live_valid << 7 | self.reference.aligned << 8 | pending << 9 | slot << 10
         if address in WRITABLE:
             return self.registers[address]
         if address == REG_STROBES_REPLACED:
@@ -545,8 +550,9 @@ class IkaiteEq:
             elif update.floors is None and age == 3:
                 update.floors = (floor, new_floor)
 
-    def run(self, samples, strobes, packets=()):
-        """Feeds one segment's samples and strobes; returns the output symbols."""
+    def run(self, samples, strobes, packets=(), cut_pending=False):
+        """Feeds one segment's samples and strobes; returns the output symbols. With cut_pending the last strobe's
+        switch may still be pending at the end, for a reset to cut."""
         self.traffic_answers = []
         packets = list(packets)
         switches = []
@@ -569,6 +575,11 @@ class IkaiteEq:
         self.cut_states = []
         symbols = []
         waiting = list(switches)
+        self.carried_load = None
+        carried = self.carried
+        if carried is not None:
+            waiting.insert(0, carried)
+            self.carried = None
         for word in samples:
             while packets and packets[0][0] == self.sample_count:
                 self._traffic(packets.pop(0)[1])
@@ -593,7 +604,11 @@ class IkaiteEq:
                 if waiting and waiting[0].position <= first_index + 1:
                     raise AssertionError("strobe issued before the previous switch's first pair was written")
             symbols.append(self._symbol(first_index, marker, switch))
+            if switch is not None and switch is carried:
+                self.carried_load = (switch.before, switch.after)
 
+        if cut_pending and len(waiting) == 1 and switches and waiting[0] is switches[-1]:
+            self.carried = waiting.pop()
         if waiting:
             raise AssertionError(f"switch at position {waiting[0].position} not reached in the segment")
         if packets:

@@ -242,6 +242,33 @@ def test_switch_read_back_across_resets():
     assert model.read_register(REG_SWITCHES) == 0 and model.read_register(REG_STATUS) == 0
 
 
+def test_switch_pending_across_flush_loads_at_first_new_symbol():
+    model = switching_model()
+    samples = symbol_samples(30, marker_at=0)
+    with pytest.raises(AssertionError):
+        switching_model().run(samples, [5 << 20, 7 << 20 | 60])
+    old = model.run(samples, [5 << 20, 7 << 20 | 60], cut_pending=True)
+    assert [symbol.tuser >> 2 for symbol in old].count(1) == 1
+    assert model.read_register(REG_STATUS) == 1 << 9 | 5 << 10 | 1 << 8 | 1 << 7 | 1
+    model.reset(RESET_FE)
+    flushed = (list(model.taps), list(model.powers))
+    new = model.run(symbol_samples(10), [])
+    assert new[0].tuser & 4 and not any(symbol.tuser & 4 for symbol in new[1:])
+    assert model.read_register(REG_STATUS) == 7 << 10 | 1 << 7 | 2 and model.read_register(REG_SWITCHES) == 2
+    assert model.carried_load == (1 << 18 | 5 << 10 | 1 << 7 | 1, 2 << 18 | 7 << 10 | 1 << 7 | 2)
+    saved = unpack_context([model.banks[bank][2] for bank in range(4)], [model.banks[bank][3] for bank in range(4)])
+    assert saved == flushed
+
+
+def test_switch_pending_across_eq_reset_is_dropped():
+    model = switching_model()
+    model.run(symbol_samples(30, marker_at=0), [5 << 20, 7 << 20 | 60], cut_pending=True)
+    model.reset(RESET_EQ)
+    new = model.run(symbol_samples(10), [])
+    assert not any(symbol.tuser & 4 for symbol in new)
+    assert model.read_register(REG_STATUS) == 0 and model.read_register(REG_SWITCHES) == 0
+
+
 def test_switches_saturate():
     model = switching_model()
     model.switches = 0xFFFD

@@ -207,6 +207,18 @@ patch = "tests/faults/switches_wrap.patch"
 command = "make switch-count"
 says = "SWITCH COUNT FAIL SWITCHES"
 
+[[fault]]
+name = "commit_early_train"
+patch = "tests/faults/commit_early_train.patch"
+command = "scripts/bench_lanes.sh 3 rtl build/bench_lanes/fault_commit +test=training"
+says = "BENCH LANES FAIL"
+
+[[fault]]
+name = "switch_kept_across_flush"
+patch = "tests/faults/switch_kept_across_flush.patch"
+command = "scripts/bench_lanes.sh 4 rtl build/bench_lanes/fault_flush +test=reset_fe"
+says = "BENCH LANES FAIL"
+
 # HAND-OFF VIEWS
 # Written by make handoff from the final database.
 [[rebuilt]]

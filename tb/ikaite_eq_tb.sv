@@ -13,11 +13,11 @@ module ikaite_eq_tb;
   localparam longint RESET_CLEAR_PS = 300;    // reset pin edges keep this far from every clock edge
   localparam longint RESET_MIN_PS = 50000;
   localparam int WATCHDOG_CYCLES = 20000;
-  localparam int SWITCH_LIMIT = 8;           // edge -1 to the first product with restored taps, no backlog
   localparam int MAX_COUNTS = 256;
   localparam int MAX_TAIL = 256;
   localparam int CUT_PENDING = 64;           // old symbols at most undelivered at a cut, inside the model's window
   localparam int CUT_BACK = 8;               // samples still to come when a cut in the stream is timed
+  localparam int PENDING_BACKLOG = 224;      // samples queued behind a pending switch, inside the model's window
 
   // PORTS
   logic        clk_fe = 1'b0;
@@ -80,7 +80,7 @@ module ikaite_eq_tb;
 
   // RUN PROFILE
   string  test_name = "workload";
-  string  cases = "build/eco/src/tests/cases";   // the patched copy's cases, read from the project root
+  string  cases = "tests/cases";
   longint eq_ps = 7299;
   longint eq_start_ps = 5000;
   longint fe_start_ps = 2300;
@@ -99,6 +99,13 @@ module ikaite_eq_tb;
   bit     cut_in_stream = 1'b0;
   bit     exact_length = 1'b0;
   bit     meet_reads = 1'b0;
+
+  // LANE FIGURES
+  // Only scripts/bench_lanes.sh builds other lane counts, and it passes +lanes.
+  int     lanes = 4;
+  int     slot_cycles = 4;
+  int     out_latency = 7;          // slot start to the symbol on sym_tdata, output buffer empty
+  int     switch_limit = 8;         // edge -1 to the first product with restored taps, no backlog
 
   // ERRORS
   int errors = 0;
@@ -229,6 +236,8 @@ module ikaite_eq_tb;
   bit  prefix = 1'b0;
   bit  setup_writes_registers = 1'b0;
   bit  setup_open = 1'b0;                  // setup ends inside a packet
+  bit  pending_cut = 1'b0;                 // the last strobe's switch is still pending at the cut
+  int  flush_strobe_edge = 0;              // clk_eq edge after fe_rst_n falls that samples the first strobe
 
   int  pair_sample [0:MAX_SYMBOLS];        // completing sample of each symbol
   int  pairs_before [0:MAX_SAMPLES];       // symbols completed by samples below an index
@@ -334,7 +343,7 @@ module ikaite_eq_tb;
   endtask
 
   task automatic load_segment(input int index);
-    string base;
+    string base, notes;
     int open_index;
     base = $sformatf("%s/%s/seg%0d", cases, test_name, index);
     $readmemh({base, "/mode.hex"}, mode_file);
@@ -353,6 +362,8 @@ module ikaite_eq_tb;
     reset_kind = int'(mode_file[1][1:0]);
     counted = mode_file[1][6];
     prefix = mode_file[1][5];
+    pending_cut = mode_file[1][7];
+    flush_strobe_edge = mode_file[1][2] ? 2 : mode_file[1][3] ? 7 : 0;
     segment = index;
     if (mode_file[1][4])
       fail($sformatf("segment %0d asks to skip outputs before its first switch", index));
@@ -406,9 +417,17 @@ module ikaite_eq_tb;
       end
     end
 
-    $display("INFO segment %0d: reset %0d, %0d samples, %0d symbols, %0d strobes, %0d setup bytes, %0d answer bytes%s%s",
-             index, reset_kind, sample_count, segment_length, strobe_count, setup_count, answer_count,
-             counted ? $sformatf(", %0d counts of old symbols", count_entries) : "", prefix ? ", prefix" : "");
+    notes = "";
+    if (counted)
+      notes = {notes, $sformatf(", %0d counts of old symbols", count_entries)};
+    if (prefix)
+      notes = {notes, ", prefix"};
+    if (pending_cut)
+      notes = {notes, ", switch pending at the cut"};
+    if (flush_strobe_edge > 0)
+      notes = {notes, $sformatf(", strobe at edge %0d of the flush", flush_strobe_edge)};
+    $display("INFO segment %0d: reset %0d, %0d samples, %0d symbols, %0d strobes, %0d setup bytes, %0d answer bytes%s",
+             index, reset_kind, sample_count, segment_length, strobe_count, setup_count, answer_count, notes);
   endtask
 
   // SHARED STATE
@@ -673,12 +692,12 @@ module ikaite_eq_tb;
       for (int back_to_back = 1; back_to_back >= 0; back_to_back--) begin
         if (back_to_back == 1) begin
           last_edge = a + 2;
-          slot = first_sync(w) + longint'(latency) + 4;
+          slot = first_sync(w) + longint'(latency + slot_cycles);
           if (first_sync(fe_time(last_edge + 1)) + longint'(latency) > slot)
             continue;
         end else begin
           gap = 2;
-          while (first_sync(fe_time(a + 3 + gap)) < first_sync(w) + 6)
+          while (first_sync(fe_time(a + 3 + gap)) < first_sync(w) + longint'(slot_cycles + 2))
             gap++;
           last_edge = a + 2 + gap;
           slot = first_sync(fe_time(last_edge + 1)) + longint'(latency);
@@ -695,11 +714,11 @@ module ikaite_eq_tb;
 
         // Before edge 0 both new samples are written between edges -2 and 0. From edge 0 on the stream keeps its
         // nominal rate instead, with at most one idle clk_fe cycle between samples P-1 and P, and sample P+1 must
-        // still reach the regressor in time for a switch of 8 cycles.
+        // still reach the regressor in time for a switch within the limit.
         if (phase < 0 && fe_time(m_edge + 1) + MARGIN_PS > eq_time(em2 + 2))
           continue;
         bound = new_pair_cycles(fe_time(m_edge + 1), em2, latency);
-        if (phase >= 0 && (m_edge - 1 > last_edge + 2 || bound > 8))
+        if (phase >= 0 && (m_edge - 1 > last_edge + 2 || bound > switch_limit))
           continue;
         if (bound < best_bound) begin
           best_bound = bound;
@@ -818,8 +837,13 @@ module ikaite_eq_tb;
       fill_started = 1'b1;
       ready_low_until = eq_index_now() + 1500;
     end
+    // At three lanes the engine is slower than the stream, so sym_tready is held low only once the symbols still
+    // to come fit the model's window.
     if (tail_backlog && prefix && traffic_on && place_index >= strobe_count && switches_seen >= effective_placed &&
-        accepted + 110 >= sample_count)
+        accepted + 110 >= sample_count && undelivered() <= CUT_PENDING)
+      force_ready_low = 1'b1;
+    if (pending_cut && traffic_on && !strobe_drained(strobe_count - 1) && accepted + PENDING_BACKLOG >= sample_count &&
+        undelivered() <= PENDING_BACKLOG / 2)
       force_ready_low = 1'b1;
 
     try_place(k);
@@ -893,6 +917,11 @@ module ikaite_eq_tb;
     if (c < 0 || candidate_seen < candidate_count[c] - cut_delivered)
       return 0;
     return candidate_seen - (candidate_count[c] - cut_delivered);
+  endfunction
+
+  // symbols of the segment not yet delivered, with those whose samples are still to come
+  function automatic int undelivered();
+    return pair_count - delivered_now();
   endfunction
 
   function automatic bit segment_done();
@@ -1009,11 +1038,11 @@ module ikaite_eq_tb;
     if (user[2]) begin
       switches_seen++;
       if (switches_seen <= MAX_STROBES)
-        note_switch_load(switches_seen - 1, appear - 7);
+        note_switch_load(switches_seen - 1, appear - longint'(out_latency));
       if (measure_pending && appear > measure_e0 && j > 0) begin
         int cycles, phase, bound;
-        cycles = int'(appear - 6 - (measure_e0 - 1));
-        phase = int'((out_appear[j - 1] - 7) - measure_e0);
+        cycles = int'(appear - longint'(out_latency - 1) - (measure_e0 - 1));
+        phase = int'((out_appear[j - 1] - longint'(out_latency)) - measure_e0);
         bound = new_pair_cycles(write_ps[measure_first + 4], measure_e0 - 2, latency_min);
         measure_pending = 1'b0;
         if (measure_valid && phase >= -4 && phase <= 4) begin
@@ -1024,9 +1053,9 @@ module ikaite_eq_tb;
         $display("INFO idle switch: strobe at edge %0d, last old slot at E = %0d (target %0d), %0d cycles to %s",
                  measure_e0, phase, measure_phase_target, cycles,
                  $sformatf("restored taps, %0d from the new pair alone", bound));
-        if (measure_valid && cycles > SWITCH_LIMIT)
+        if (measure_valid && cycles > switch_limit)
           fail($sformatf("segment %0d: switch at edge %0d took %0d cycles with the last old slot at E = %0d, limit %0d",
-                         segment, measure_e0, cycles, phase, SWITCH_LIMIT));
+                         segment, measure_e0, cycles, phase, switch_limit));
       end
     end
 
@@ -1035,7 +1064,7 @@ module ikaite_eq_tb;
       longint w;
       int latency;
       w = write_ps[pair_sample[j]];
-      latency = int'((appear - 7) - eq_at_or_after(w + 1));
+      latency = int'((appear - longint'(out_latency)) - eq_at_or_after(w + 1));
       if (latency >= 0 && (latency_min < 0 || latency < latency_min))
         latency_min = latency;
     end
@@ -1112,7 +1141,7 @@ module ikaite_eq_tb;
     if ((position > 0 && write_ps[position - 1] + MARGIN_PS > t) ||
         (position < accepted && write_ps[position] < t + MARGIN_PS))
       fail($sformatf("segment %0d strobe %0d: edge -2 at %0d ps does not give position %0d", segment, s, t, position));
-    if (backlog_before_strobe)
+    if (backlog_before_strobe || (pending_cut && s == strobe_count - 1))
       $display("INFO strobe %0d at edge %0d, position %0d, %0d samples queued", s, edge_minus2[s] + 2, position,
                accepted - 2 * outputs);
   endtask
@@ -1402,8 +1431,9 @@ module ikaite_eq_tb;
 
   // READS THAT MEET A SWITCH
   // Each idle or drained switch gets a STATUS and a SWITCHES read, the first aimed at the load edge L that the
-  // previous switch showed. L is the slot start of the first new symbol, seven cycles before it appears, since the
-  // output buffer is empty then. A read whose last byte is accepted at edge a must see the load when L <= a + 1.
+  // previous switch showed. L is the slot start of the first new symbol, out_latency cycles before it appears,
+  // since the output buffer is empty then. A read whose last byte is accepted at edge a must see the load when
+  // L <= a + 1.
   localparam int MAX_MEETS = 256;
   int     meet_count = 0;                 // reads of the segment
   int     meet_events = 0;
@@ -1713,6 +1743,13 @@ module ikaite_eq_tb;
       // A STATUS read is only sure to show the flush from the eighth clk_eq edge after the pin falls.
       if (queue_tail > 0)
         queue_start[0] = eq_index_now() + 8;
+      if (flush_strobe_edge > 0) begin
+        place_first_strobe(eq_at_or_after(t_assert) + longint'(flush_strobe_edge) - 1);
+        if (place_index == 0)
+          fail($sformatf("segment %0d has no strobe at position 0 for the flush", index));
+        else
+          $display("INFO strobe 0 at edge %0d, edge %0d after fe_rst_n fell", last_effective_e0, flush_strobe_edge);
+      end
     end else begin
       repeat (3) @(posedge clk_eq);
       resolve_candidates();
@@ -1726,7 +1763,7 @@ module ikaite_eq_tb;
       wait_until_ps(t_release);
     release_eq_edge = eq_at_or_after(now_ps());
     if (first_access && kind[1])
-      place_first_strobe();
+      place_first_strobe(release_eq_edge + 3);
     fe_rst_n = 1'b1;
     eq_rst_n = 1'b1;
     $display("INFO reset %0d from %0.3f ns to %0.3f ns", kind, real'(t_assert) / 1000.0, real'(t_release) / 1000.0);
@@ -1753,7 +1790,8 @@ module ikaite_eq_tb;
     // traffic
     while (!((accepted == sample_count || (cut_in_stream && prefix && accepted + CUT_BACK >= sample_count)) &&
              issue_index == strobe_count && queue_head == queue_tail && answer_head == answer_tail && probes_done &&
-             (prefix ? switches_seen >= effective_placed && pairs_before[accepted] - delivered_now() <= CUT_PENDING
+             (prefix ? switches_seen + int'(pending_cut) >= effective_placed &&
+                       (pending_cut || pairs_before[accepted] - delivered_now() <= CUT_PENDING)
                      : segment_done())))
       @(posedge clk_eq);
     while (inline_next < inline_count)
@@ -1781,9 +1819,18 @@ module ikaite_eq_tb;
       t = fe_time(accept_edge[sample_count - 1]) + longint'(index % 6) * FE_PS + 1000 + longint'(index * 1700 % 10500);
       if (t < now_ps() + 500)
         t = now_ps() + 500 + longint'((index * 1700) % 10500);
+      if (pending_cut && t < eq_time(pending_fall_edge()))
+        t = eq_time(pending_fall_edge()) + 1000;
       return t;
     end
     return now_ps() + 1000 + longint'(int'($urandom % 20000));
+  endfunction
+
+  // A pending cut falls once edge 0 has recorded the switch position. Behind a backlog the restore reads are done
+  // by then and the switch waits only for its position. After a drained strobe the fall is two edges later, so the
+  // flush reaches the sequencer as the restore ends.
+  function automatic longint pending_fall_edge();
+    return last_effective_e0 + (strobe_drained(strobe_count - 1) ? 2 : 16);
   endfunction
 
   // RESETS IN THE STREAM
@@ -1798,14 +1845,15 @@ module ikaite_eq_tb;
     $display("INFO cut %0d ps after sample %0d was accepted", t - fe_time(accept_edge[reference]), reference);
   endtask
 
-  // A strobe at position 0 goes at the first clk_eq edge that honours it, the fourth after the release.
-  task automatic place_first_strobe();
+  // A strobe at position 0 goes at a given edge 0 during the reset: after eq_rst_n at the first clk_eq edge that
+  // honours it, the fourth after the release, and after fe_rst_n where the segment names it.
+  task automatic place_first_strobe(input longint e0);
     if (strobe_count == 0 || strobe_position(0) != 0 || strobe_replaced(0))
       return;
-    edge_minus2[0] = release_eq_edge + 1;
+    edge_minus2[0] = e0 - 2;
     place_index = 1;
     effective_placed = 1;
-    last_effective_e0 = release_eq_edge + 3;
+    last_effective_e0 = e0;
     last_effective_position = 0;
   endtask
 
@@ -1903,6 +1951,14 @@ module ikaite_eq_tb;
     void'($value$plusargs("cases=%s", cases));
     if ($value$plusargs("period_ns=%f", period_ns))
       eq_ps = longint'(period_ns * 1000.0);
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes < 3 || lanes > 5) begin
+      $display("BENCH FAIL the bench takes 3, 4 or 5 lanes, not %0d", lanes);
+      $finish;
+    end
+    slot_cycles = (16 + lanes - 1) / lanes;
+    out_latency = 5 + (8 + lanes - 1) / lanes;
+    switch_limit = (lanes == 3) ? 9 : 8;
     seed = 1;
     for (int i = 0; i < test_name.len(); i++)
       seed = seed * 31 + int'(test_name.getc(i));
@@ -1962,7 +2018,7 @@ module ikaite_eq_tb;
       end
       default: ;
     endcase
-    $display("INFO test %s, clk_eq %0d ps, clk_fe %0d ps, seed %0d", test_name, eq_ps, FE_PS, seed);
+    $display("INFO test %s, clk_eq %0d ps, clk_fe %0d ps, seed %0d, %0d lanes", test_name, eq_ps, FE_PS, seed, lanes);
 
     fork
       run_clk_eq();
