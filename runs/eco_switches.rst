@@ -1,7 +1,11 @@
 ECO: dwell-switch read-back
 ===========================
 
-Release 1.1 adds ``STATUS[17:10]`` and ``SWITCHES`` (interface specification, Switch read-back) as a functional
+The make targets and scripts below run at commit 774e91b. From commit 1e25b62 on, the read-back is part of the
+sources and is laid out with the rest by the flow (runs/release_1_1.rst), and eco/, scripts/eco/ and
+signoff/ikaite_eq_switches.toml stay in the tree outside the build and CI.
+
+The ECO adds ``STATUS[17:10]`` and ``SWITCHES`` (interface specification, Switch read-back) as a functional
 ECO on the routed database of release 1.0. The 1.0 RTL, bench, model, constraints and flow are unchanged, and
 ``make`` still builds the 1.0 database first. The ECO takes it from there:
 

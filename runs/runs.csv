@@ -42,3 +42,6 @@ eco_f,2026-12-26,6caf3b2,ECO 3_route with all 66868 untouched nets held as speci
 eco_g,2026-12-26,cdd162d,ECO 3_route with port and clock nets held as special nets and pin access stored first: 194 violations after 10 iterations and after 64 more with the 51 conflicting nets freed; stopped,,,,0,194,
 eco_h,2026-12-26,20b3778,ECO 3_route with port and clock nets held by FIXED copies: 189 violations after 10 iterations and 377 in the second pass with the 50 conflicting nets freed; stopped,,,,0,377,
 rl,2026-12-26,cdd162d,clean clone (ECO scripts at 20b3778): 1.0 part of make signoff --release SIGNOFF PASS 32 and own checks 7 of 7; 8_route to 9_final equal run release byte for byte; ECO stopped in 3_route,0.061,0.00,0.045,0,0,1021776
+mends,2026-12-26,b8d6f15,new implementation of the sources with the switch read-back and the two mends; sign-off --record SIGNOFF PASS 31 passed; own checks 7 of 7; handoff-check 5 views,0.028,0.00,0.046,0,0,1022930
+strict_antenna_1_1,2026-12-26,64becf8,stricter copy of the kit's antenna deck on the GDS of run mends: 0 markers over 31 rule categories (19 min),,,,,0,
+release_1_1,2026-12-26,64becf8,clean clone: make signoff --release SIGNOFF PASS 32 passed; own checks 7 of 7; handoff-check 5 views; database equal to run mends byte for byte,0.028,0.00,0.046,0,0,1022930
